@@ -257,7 +257,7 @@ $(TOP)/5_cts.sum: flow/cts.tcl flow/common.tcl flow/scan_restitch.tcl flow/clock
 # branch needs about 450 ps of hold delay on every output (run R12).
 $(TOP)/5_cts.odb: $(TOP)/5_cts.sum
 	$(call run,5_cts,env $(TOP_ENV) CLOCK_PLAN=flow/clock_plan_top.tcl \
-	  EARLY_REGISTERS="" SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" \
+	  SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" \
 	  SLICE_LATENCY=$(VIEWS_EARLY)/corr_slice_slow.clock $(OPENROAD) flow/cts.tcl)
 	@cat $(TOP)/reports/cts_summary.txt
 

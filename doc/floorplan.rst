@@ -278,25 +278,43 @@ Inside a slice the tree starts at the `core_clk` pin in the middle of the south 
 
 The project's clock-tree script holds each tree at SS and FF to a register skew of at most 50 ps, an insertion delay at SS of at most 300 ps in a slice and 550 ps for the top's own registers, and a clock-pin slew of at most 60 ps. The slice's limits leave about 50 ps over the plan's 250 ps for the SRAM branches, and the top's cover its longer trunks to the far slices.
 
-At the top, the slices' clock pins hang on a branch of their own from the clock port, and the top's own registers on the register tree. The slice's registers lie the slice's own latency behind its clock pin (287 ps mean at SS in the views of its global route), so the flow measures both sides after the tree and delays whichever is early, one buffer stage at a time, until the top's registers meet the slices' registers within 5 ps. `cfg_clk` is then delayed to the same arrival, because the paths between the two clocks are timed in both directions within one `core_clk` period. The tree builder itself is run without the slices' insertion delays: with them it balanced every other branch against the slices with 3,686 delay buffers (run R10).
+At the top, the slices' clock pins get a spine of their own. A trunk of BUFx12f repeaters, one every 70 um, runs from the clock port east along the south strip just below the south row, and a second climbs the west notch and runs east along the middle channel. Each slice pin has a tap buffer beside it, and the early taps are padded until all eight meet the latest. The farthest pin, that of `u_slice_7`, is about 630 um of wire from the port, so the spine brings the pins to about 450 ps at SS. The tree builder's own branch for these pins reached the same mean but spread them over 90 ps (run R14).
 
-.. list-table:: Clock arrival after the `core_clk` pin at SS, run R12 (global-route estimate of the slice)
+The top's registers form four groups, and the builder makes a tree for each: the plain registers of the south strip on the port's net, and the clock gates, the plain registers of the west notch and those of the middle channel behind branch buffers of their own. On a single tree the builder balanced neither the gated registers against the plain ones nor the notch against the strip, because the slices stand in the way of its H-tree: in R14 the gated registers came about 330 ps after the plain ones and the notch about 140 ps after the strip. Each tree is built with a buffer at least every 50 um, so that its delay is mostly in cells and scales between corners as the delay cells do.
+
+The slice's registers lie the slice's own latency behind its clock pin (280 ps mean at SS in the views of its global route), so they are the latest group. After the trees the flow measures every group and delays the early ones, one cell at a time, until all meet within about 15 ps at SS. The delay that all four top groups need goes ahead of all of them, so that the paths between groups share it and derating takes no margin from them. Each delay chain stands beside its driver and ends in a strong buffer, so that no delay cell drives a long wire. `cfg_clk` is then delayed to the same arrival, because the paths between the two clocks are timed in both directions within one `core_clk` period. The tree builder itself is run without the slices' insertion delays: with them it balanced every other branch against the slices with 3,686 delay buffers (run R10).
+
+.. list-table:: Mean clock arrival after the `core_clk` pin, run R15 (placement estimate, slice views of R13's global route)
    :header-rows: 1
 
    * - Sinks
-     - Planned
-     - Measured
+     - Before the delay, SS
+     - After, SS
+     - After, FF
    * - Slice clock pins
-     - about 200 ps
-     - 446 ps (mean)
+     - 449 ps
+     - 449 ps
+     - not measured
    * - Slice registers and SRAM clock pins
-     - about 450 ps
-     - 733 ps (446 + 287)
-   * - Top registers on `core_clk` and `cfg_clk`
-     - about 450 ps
-     - 736 ps and 750 ps after three and eleven delay stages
+     - 728 ps (449 + 280)
+     - 728 ps
+     - not measured
+   * - Plain registers, south strip
+     - 365 ps
+     - 728 ps
+     - 439 ps
+   * - Plain registers, west notch
+     - 255 ps
+     - 723 ps
+     - 422 ps
+   * - Gated registers
+     - 345 ps
+     - 744 ps
+     - 423 ps
 
-The slice branch takes more than twice the planned delay, because its eight sinks are up to 700 um apart and the builder gives them few stages. The top's registers therefore sit at 736 ps, over the 550 ps that the clock-tree script holds. A hand-built spine for the slice branch is the fix we expect to need.
+All 7,262 top registers then lie between 709 and 828 ps at SS and between 415 and 473 ps at FF. In R14, with one tree and the delay after the first stage, they spread from 597 to 879 ps at SS.
+
+The slices' registers thus set every tree at about 730 ps, over the 550 ps that the clock-tree script holds for the top's registers. The spine cannot be much faster, because its farthest pin is 630 um from the port, and most of the rest is the slice's own latency.
 
 The plan first put the result output registers (all 593 `lookup_res_*` flip-flops, edge 13 of the lookup pipeline) on an early branch, so that the 455 ps output budget would hold from a consumer clocked at our pin. Sign-off counts that budget from the registers' mean clock arrival instead, with a minimum output delay of 0. In R12 the early registers were clocked at 257 ps against a mean of 701 ps, so every output needed about 450 ps of hold delay, and repair put eight HB4 cells on each and still missed setup by 283 ps. The output registers are therefore on the balanced tree, where the budget leaves 909 - 455 = 454 ps for clock-to-output and wire. The block's timing views carry its insertion delay, so a consumer is balanced against them as for any hardened block (Jarrah-CORR interface, Integration notes). In the scan chains the output registers still come last in their chain.
 

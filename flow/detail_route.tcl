@@ -11,7 +11,7 @@ if {![grt::have_routes]} {
 
 file mkdir $out/reports
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-detailed_route -output_drc $out/reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $out/reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # The kit's LEF has no antenna rules, so this reports the nets it checked
 check_antennas -report_file $out/reports/5_route_antennas.txt
