@@ -152,12 +152,12 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
    * - R13
      - e605137
      - corr_slice
-     - detailed route, third pass running
+     - detailed route, stopped after seven passes
      - +0.4 (global route)
      - 0.0
      - +5.0
      - 0
-     - 2,895 after the second pass
+     - 10 markers, seven of them at abutted macros
      - 12,969 um2, 58%
      - `r5_slice_frozen.rst`
    * - R14

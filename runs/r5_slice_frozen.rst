@@ -81,7 +81,28 @@ The slice's power grid had M5 straps every 2.16 um and M6 straps every 4.32 um, 
 R13: straps at 5.4 um
 ---------------------
 
-e605137, with the same placement settings. Placement, the tree and the global route come out as before, and all twelve floorplan items pass on the placed slice. Detailed routing is faster to settle but still slow: 13,359 violations after the first pass and 2,895 after the second (against 17,023 and 4,555 in R9), at about 20 minutes a pass. The third pass stood at 2,503 at 80% of the die when these figures were taken, and the run was lost with the session.
+e605137, with the same placement settings. Placement, the tree and the global route come out as before, and all twelve floorplan items pass on the placed slice. Detailed routing settles where R7 and R9 stalled, but slowly. The run was lost once with a session and was run again from the same global route in 5b90c1c, with the router's markers written after every pass:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 13359.    (pass 0, 22 min)
+  [INFO DRT-0199]   Number of violations = 2895.     (pass 1, 33 min)
+  [INFO DRT-0199]   Number of violations = 2479.     (pass 2, 25 min)
+  [INFO DRT-0199]   Number of violations = 161.
+  [INFO DRT-0199]   Number of violations = 12.
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0195] Start 7th stubborn tiles iteration.
+
+After the second pass, 1,365 of the 2,895 markers were end-of-line keep-outs on M2 and 342 metal spacings on M3, and nine in ten lay in x = 20 to 40 um, y = 60 to 160 um. That is the strip between the west bank column and the left-feature pair, where global placement had packed the cells at its target density of 0.60 while the north-east quarter stayed nearly empty. The last ten markers did not move for three passes of about ten minutes each, so the run was stopped there and wrote no database. Seven of them are the same case on each stacked pair of macros:
+
+::
+
+  violation type: Metal Spacing
+    srcs: inst:u_bank_ctrl.gen_bank\[6\].u_ram.u_macro net:u_bank_ctrl.gen_bank\[5\].bank_read_word\[0\]
+    bbox = (96.5180, 112.5600) - (96.5420, 112.6080) on Layer M4
+
+The lowest pin of each macro lies at its bottom edge, and the stacks were abutted, so the wire on that pin stands within M4 spacing of the obstruction of the macro below. No route can clear that. The other three are two shorts on M2 and M3 at (39.8, 95.3) and a spacing to VSS on M3 at (28.0, 99.1), inside the crowded strip.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +122,6 @@ e605137, with the same placement settings. Placement, the tree and the global ro
    * - Setup / hold after global route
      - +0.4 / +5.0 ps
    * - Detailed route
-     - 13,359 violations after the first pass, 2,895 after the second
+     - 10 markers after seven passes, stopped
 
-The detailed router's own marker report only comes at the end of a run, so we have not yet seen where the violations are. The placement picture (doc/images/corr_slice_place.png) shows the cells packed west of the left-feature pair and around the bank pins, with the north-east quarter nearly empty, and that is where we look next: a lower placement density and wider halos at the SRAM pin edges.
+The next run (R16) stands the stacked macros 0.576 um apart, lowers the placement density to 0.50 so that the cells spread into the empty quarter, and freezes the pins where R13 placed them, so that the top's routing no longer depends on the slice's placement.
