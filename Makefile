@@ -96,12 +96,12 @@ $(SLICE)/3_pdn.sum: flow/pdn_slice.tcl $(SLICE)/2_floorplan.odb FORCE
 $(SLICE)/3_pdn.odb: $(SLICE)/3_pdn.sum
 	$(call run,3_pdn,env OUT=$(SLICE) $(OPENROAD) flow/pdn_slice.tcl)
 
-$(SLICE)/4_place.sum: flow/place.tcl flow/common.tcl flow/pins_slice.tcl flow/scan_stitch.tcl constraints/corr_slice.func.sdc $(SLICE)/3_pdn.odb FORCE
+$(SLICE)/4_place.sum: flow/place.tcl flow/common.tcl flow/scan_stitch.tcl constraints/corr_slice.func.sdc $(SLICE)/3_pdn.odb FORCE
 	$(checksum)
 
 $(SLICE)/4_place.odb: $(SLICE)/4_place.sum
-	$(call run,4_place,env OUT=$(SLICE) SDC=constraints/corr_slice.func.sdc TOP_LAYER=M6 \
-	  SCAN_CHAINS="{core_clk 0 2}" SCAN_EDGE=south PINS=flow/pins_slice.tcl $(OPENROAD) flow/place.tcl)
+	$(call run,4_place,env OUT=$(SLICE) SDC=constraints/corr_slice.func.sdc TOP_LAYER=M6 PLACE_DENSITY=0.50 \
+	  SCAN_CHAINS="{core_clk 0 2}" SCAN_EDGE=south $(OPENROAD) flow/place.tcl)
 	@cat $(SLICE)/reports/place_summary.txt
 
 # Slice clock tree and global route
@@ -230,7 +230,7 @@ $(TOP)/4_place.sum: flow/place.tcl flow/common.tcl flow/scan_stitch.tcl constrai
 	$(checksum)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.sum
-	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 \
+	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.60 \
 	  EXTRA_LIBS=$(VIEWS_EARLY)/corr_slice_slow.lib SCAN_CHAINS="{core_clk 16 3} {cfg_clk 19 1}" SCAN_EDGE=west ROUTABILITY=0 \
 	  SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" \
 	  $(OPENROAD) flow/place.tcl)

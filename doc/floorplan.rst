@@ -246,7 +246,7 @@ Top pins
      - South
      - x = 115 to 130 um
 
-West pins use M4 and M6 on the lowest 254 um of the west edge, since `u_slice_1` fills the rest. That stretch holds 5,287 M4 and 3,965 M6 tracks for 414 pins. South pins use M3 and M5, and the 122 um from x = 8 to 130 um hold 3,388 M3 and 2,541 M5 tracks for 627 pins. Both edges have room to spare. The lookup pins are crowded into the south-west corner on purpose, because the result output registers behind them must be close to the clock pin (see Clocks).
+West pins use M4 and M6 on the lowest 254 um of the west edge, since `u_slice_1` fills the rest. That stretch holds 5,287 M4 and 3,965 M6 tracks for 414 pins. South pins use M3 and M5. The request pins take x = 255 to 275 um, the middle of the span of the slices' own lookup pins, so that the dispatch paths to the farthest slices run about 440 um. The result pins take 100 um on each side (x = 150 to 250 and 280 to 380 um). Those 220 um hold 6,111 M3 and 4,583 M5 tracks for 627 pins. Both edges have room to spare. Until R15 the lookup pins stood in the south-west corner, beside the clock pin, for an early result branch that is no longer used, and the dispatch path to `u_slice_7` ran about 530 um and missed setup by 52 ps after the tree.
 
 Routing layers
 --------------

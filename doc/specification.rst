@@ -279,3 +279,17 @@ The RTL is frozen at the commit that fixes the outline below, and the cell count
      - 243,827 um²
      - channels of 11.90 um between slices and 11.97 um between the rows, 1.20:1
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - `result_collect`
+     - The west and east pairs of columns are ORed into two kept nets before the transfer register, so that each pair is combined beside its column registers.
+     - Global route of R15: synthesis had made one four-input OR per bit beside the output registers, and 1,728 collection nets crossed the south strip where the plan counts 576 (design review, DR-10).
+
+The top synthesizes to 21,636 cells after this change (16.5% SLVT), 732 more than at the freeze.
+

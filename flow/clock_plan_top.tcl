@@ -82,6 +82,14 @@ foreach iterm [$clock_net getITerms] {
 dict set branch_sinks gates $gate_clocks
 dict for {tag pins} $groups {
   utl::report "clock plan: [llength $pins] $tag registers"
+  if {[llength $pins] == 0} {
+    dict unset groups $tag
+  }
+}
+dict for {tag sinks} $branch_sinks {
+  if {[llength $sinks] == 0} {
+    dict unset branch_sinks $tag
+  }
 }
 
 # Branches
@@ -385,11 +393,13 @@ proc clock_plan_after {} {
 
   # The delay that every group of the top needs goes ahead of them all, so
   # that paths between the groups share it and lose no margin to derating.
-  set top_loads [concat $strip_loads clkbuf_gates/A clkbuf_notch/A clkbuf_channel/A]
+  set loads [dict create strip $strip_loads]
+  dict for {tag sinks} $branch_sinks {
+    dict set loads [expr {$tag eq "gates" ? "gated" : $tag}] clkbuf_$tag/A
+  }
   set target [expr {max($slices, [latest_group_ps])}]
-  delay_loads $top_loads latest_group_ps $target common
-  dict for {tag load} [dict create gated clkbuf_gates/A strip $strip_loads \
-      notch clkbuf_notch/A channel clkbuf_channel/A] {
+  delay_loads [concat {*}[dict values $loads]] latest_group_ps $target common
+  dict for {tag load} $loads {
     delay_loads $load "dict get \[group_arrivals_ps\] $tag" $target $tag
   }
   delay_loads clkbuf_slices/A {expr {[slice_pins_ps] + $::slice_latency_ps}} $target slices

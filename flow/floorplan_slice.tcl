@@ -34,10 +34,15 @@ source $kit_tracks
 # The banks stand in two columns of four, flush with the west and east edges
 # and with the north edge of the rows. Group A (banks 0-3) is mirrored so that
 # both columns face the centre. The left-feature pair stands in the middle,
-# flush with the north edge of the rows, pins facing west onto the MAC array. place_macro moves a macro by up to half an M4
-# pitch to put its pins on tracks, so the stacks start 24 nm below the rows.
+# flush with the north edge of the rows, pins facing west onto the MAC array.
+# place_macro moves a macro by up to half an M4 pitch to put its pins on
+# tracks, so the stacks start 24 nm below the rows. Stacked macros stand
+# 0.576 um (twelve M4 tracks) apart. Abutted, each macro's lowest pin lay
+# within M4 spacing of the obstruction of the macro below, which left seven
+# markers that the router could not clear (R13).
 set macro_width 16.720
 set macro_height 42.000
+set macro_gap 0.576
 set top [expr {$height - $row - 0.024}]
 
 proc macros_matching {pattern} {
@@ -59,7 +64,7 @@ if {[llength $banks] != 8 || [llength $left_store] != 2} {
 
 foreach name $banks {
   regexp {gen_bank\\?\[(\d)} $name -> bank
-  set y [expr {$top - ($bank % 4 + 1) * $macro_height}]
+  set y [expr {$top - ($bank % 4 + 1) * $macro_height - ($bank % 4) * $macro_gap}]
   if {$bank < 4} {
     place_macro -macro_name $name -location [list 0 $y] -orientation MY
   } else {
@@ -68,11 +73,13 @@ foreach name $banks {
 }
 
 foreach name $left_store row {0 1} {
-  set y [expr {$top - ($row + 1) * $macro_height}]
+  set y [expr {$top - ($row + 1) * $macro_height - $row * $macro_gap}]
   place_macro -macro_name $name -location [list [expr {$width / 2}] $y] -orientation R0
 }
 
 # Pins
+# Their positions are frozen, so that the top's routing holds across later
+# runs of the slice.
 source flow/pins_slice.tcl
 
 # Pin escape band

@@ -80,8 +80,10 @@ foreach row [$block getRows] {
 # Pins
 # West edge, on M4 and M6, from the bottom up: clocks and resets beside the
 # south strip, scan, then AXI4-Lite and the feature streams beside the notch.
-# South edge, on M3 and M5: the result in the south-west corner, close to the
-# clock pin and its early branch, and the request just east of it.
+# South edge, on M3 and M5: the request in the middle of the span of the
+# slices' lookup pins, and the result on both sides of it. The lookup paths to
+# the far slices then run at most about 440 um, against 530 um from the
+# south-west corner (R15).
 proc ports {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -99,8 +101,11 @@ set_io_pin_constraint -region left:10-25 -pin_names [ports {core_clk cfg_clk cor
 set_io_pin_constraint -region left:25-45 -pin_names [ports {scan_* test_mode}]
 set_io_pin_constraint -region left:45-100 -pin_names [ports {axil_*}]
 set_io_pin_constraint -region left:100-235 -pin_names [ports {left_feat_* right_feat_*}]
-set_io_pin_constraint -region bottom:8-110 -pin_names [ports {lookup_res_*}]
-set_io_pin_constraint -region bottom:115-130 -pin_names [ports {lookup_req_*}]
+set results [ports {lookup_res_*}]
+set half [expr {[llength $results] / 2}]
+set_io_pin_constraint -region bottom:150-250 -pin_names [lrange $results 0 [expr {$half - 1}]]
+set_io_pin_constraint -region bottom:255-275 -pin_names [ports {lookup_req_*}]
+set_io_pin_constraint -region bottom:280-380 -pin_names [lrange $results $half end]
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
 # Scan flops replace plain ones before the rows are tapped

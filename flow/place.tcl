@@ -1,5 +1,5 @@
 # Global and detailed placement with a first timing repair at the SS corner
-# Environment: OUT, SDC, TOP_LAYER, SCAN_CHAINS, SCAN_EDGE, PINS (a pin plan), and at the top EXTRA_LIBS
+# Environment: OUT, SDC, TOP_LAYER, PLACE_DENSITY, SCAN_CHAINS, SCAN_EDGE, and at the top EXTRA_LIBS
 # (the slice's model) and SCAN_LAST (flops on the early clock branch)
 set out $::env(OUT)
 source build/kit/kit.tcl
@@ -56,13 +56,7 @@ proc check_endpoints {allow_scan} {
 check_endpoints 1
 
 # Global placement
-# Where PINS names a pin plan, a first pass without the pins places the cells,
-# and the pins are then placed again next to them.
-set density 0.60
-if {[info exists ::env(PINS)]} {
-  global_placement -skip_io -density $density
-  source $::env(PINS)
-}
+set density $::env(PLACE_DENSITY)
 # At the top the routability mode inflates the south strip round after round
 # until the placer diverges (GPL-0305), so ROUTABILITY=0 leaves it out there.
 set modes {-timing_driven}

@@ -25,14 +25,22 @@ module result_collect (
   end
 
   // transfer, edge 12
+  // The west pair and the east pair of columns are ORed beside their column
+  // registers, so that one 576-bit bus crosses each stretch of the south strip.
+  // The two partial results are kept as nets, because synthesis would merge
+  // them into one four-input OR per bit, where all four buses meet.
+  (* keep *) logic [575:0] west_columns;
+  (* keep *) logic [575:0] east_columns;
   logic [575:0] transfer_result;
 
+  assign west_columns = column_result[0] | column_result[1];
+  assign east_columns = column_result[2] | column_result[3];
+
   always_ff @(posedge clk) begin
-    transfer_result <= column_result[0] | column_result[1] | column_result[2] | column_result[3];
+    transfer_result <= west_columns | east_columns;
   end
 
-  // Output registers, edge 13. The flow clocks these from an early branch of the
-  // core_clk tree, so they must stay in this module and feed the ports directly.
+  // output registers, edge 13
   logic res_valid_q;
 
   always_ff @(posedge clk) begin

@@ -171,3 +171,14 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - not run
      - 184,533 um2, 76%
      - `r6_top_first_pass.rst`
+   * - R15
+     - 5b90c1c
+     - jarrah_corr
+     - global route stopped in overflow repair
+     - -51.5 (after the tree)
+     - -961
+     - +8.4
+     - 362,794 after two rounds
+     - not run
+     - 184,249 um2, 76%
+     - `r6_top_first_pass.rst`

@@ -75,3 +75,41 @@ After repair the tree stage missed setup by 128 ps and hold by 62 ps. The setup 
   u_slice_5/lookup_disparity[11]              required 1351.71  arrival 1475.06  -123.35
 
 Hold repair found 4,192 endpoints and inserted only 27 buffers. The global route needed more than the ten rounds of overflow repair, and was still repairing when these figures were taken, so the south strip's load (DR-10) is not yet settled.
+
+R15: slice spine and per-region trees
+-------------------------------------
+
+5b90c1c, views of R13's global route, with the clock plan of that commit (floorplan document, Clocks). Placement met setup (30,609 cells). Two first trials of the plan showed what R14's single tree had hidden. With the clock gates on a branch of their own, the gated registers came at 345 ps and the plain ones at 535 ps, but the plain ones spread from 646 to 865 ps after the delay: the west notch sat about 140 ps behind the south strip, and the feature FIFO's input paths took seven HB4 hold cells each at FF, which cost 650 ps at SS. The delay cells also stood at the first load of each tree, where one HB4 drove the 250 um wire to the tree's root. The plan now builds separate trees for the strip, the notch, the channel and the gates, puts the delay shared by all of them ahead of all of them, and places each delay chain at its driver behind a BUFx12f.
+
+::
+
+  clock plan: slices registers at 728.4 ps
+  clock plan: gated registers at 344.9 ps
+  clock plan: strip registers at 364.7 ps
+  clock plan: notch registers at 255.1 ps
+  clock plan: channel registers at 213.6 ps
+  clock plan: gated registers at 422.9 ps at FF
+  clock plan: strip registers at 439.0 ps at FF
+  clock plan: notch registers at 421.9 ps at FF
+  clock plan: channel registers at 433.5 ps at FF
+
+After the tree and repair, setup missed by 51.5 ps (TNS -961 ps) and hold was met (+8.4 ps). The worst paths are the lookup dispatch to the far north-row slices and the lookup request inputs:
+
+::
+
+  lookup_buffer_reg/CLK                 791.08
+  _23783_/Y (AND3x4)                   1113.34
+  place19089/Y (BUFx12f)               1391.32   160 ps across the south row
+  u_slice_7/lookup_valid               1469.69   required 1418.15   slack -51.54
+
+The request and result pins stood in the south-west corner, so the dispatch path to `u_slice_7` ran about 530 um. The pins now stand in the middle of the south edge (R17).
+
+A trial global route of this tree with two rounds of overflow repair left 362,794 gcell overflows, most of them in the south strip and, with no capacity at all, over the south-row slices, where the router had laid horizontal runs that it could not move into the strip:
+
+::
+
+  M3   1904700   935961   49.14%   2 / 11 / 189422
+  M2   1164450   499172   42.87%  15 /  1 / 79051
+  Total                   35.26%  47 / 27 / 362794
+
+The cause is in the result collection. The plan's strip (design review, DR-10) counts one 576-bit collection bus at each cut, but synthesis made the transfer register's input one four-input OR per bit, and the placer put those gates beside the output registers in the south-west corner. Three columns' buses then crossed the strip west of `u_slice_2`, 1,728 nets against the 576 planned. The RTL now ORs the west and the east pair of columns beside their registers, with the two partial results kept as nets, and the output registers sit in the middle (R17). The global route of R15 was stopped after it had run for 40 minutes.

@@ -21,7 +21,7 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (5b2ed6e) | met, in CI |
 | Mutants | 85% and 70% caught | 26 of 30, 18 of 20 (5b2ed6e) | met, six survivors listed in runs/r1_function.rst |
 | Slice size | 26,000 cells planned, 52,000 locked | 34,010 at synthesis | over plan, corrected in the specification |
-| Top size | 14,000 cells planned, 28,000 locked | 20,904 at synthesis | over plan, corrected in the specification |
+| Top size | 14,000 cells planned, 28,000 locked | 21,636 at synthesis | over plan, corrected in the specification |
 | Slice utilization | 53% at the start | 53.0% (R8, R13) | met |
 | Top channels | at most 12 um | 11.90 um between slices, 11.97 um between rows, on a floorplan of the final commit | met at the floorplan |
 | Slice setup and hold at SS/FF after global route | met | +0.4 ps setup, +5.0 ps hold (R13) | met at global route |
