@@ -124,8 +124,9 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/5_1_grt.sum
 	@cat $(SLICE)/reports/grt_summary.txt
 
 # Slice detailed route, fill and GDS
-.PHONY: route final gds
+.PHONY: route eco final gds
 route: $(SLICE)/5_2_route.odb
+eco: $(SLICE)/5_3_eco.odb
 final: $(SLICE)/6_final.odb
 gds: $(SLICE)/6_final.gds
 
@@ -136,7 +137,15 @@ $(SLICE)/5_2_route.odb: $(SLICE)/5_2_route.sum
 	$(call run,5_2_route,env OUT=$(SLICE) TOP_LAYER=M6 $(OPENROAD) flow/detail_route.tcl)
 	@cat $(SLICE)/reports/5_route_summary.txt
 
-$(SLICE)/6_final.sum: flow/final.tcl flow/common.tcl constraints/corr_slice.func.sdc $(SLICE)/5_2_route.odb FORCE
+# Timing ECO on the routed slice: threshold swaps only, no wire moves
+$(SLICE)/5_3_eco.sum: flow/eco.tcl flow/common.tcl constraints/corr_slice.func.sdc $(SLICE)/5_2_route.odb FORCE
+	$(checksum)
+
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_3_eco.sum
+	$(call run,5_3_eco,env OUT=$(SLICE) SDC=constraints/corr_slice.func.sdc $(OPENROAD) flow/eco.tcl)
+	@cat $(SLICE)/reports/eco_after.txt
+
+$(SLICE)/6_final.sum: flow/final.tcl flow/common.tcl constraints/corr_slice.func.sdc $(SLICE)/5_3_eco.odb FORCE
 	$(checksum)
 
 $(SLICE)/6_final.odb: $(SLICE)/6_final.sum
@@ -237,10 +246,11 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sum
 	@cat $(TOP)/reports/place_summary.txt
 
 # Top clock tree, routing, fill and GDS
-.PHONY: cts-top groute-top route-top final-top gds-top
+.PHONY: cts-top groute-top route-top eco-top final-top gds-top
 cts-top: $(TOP)/5_cts.odb
 groute-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -275,7 +285,16 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
 	$(call run,5_2_route,env $(TOP_ENV) $(OPENROAD) flow/detail_route.tcl)
 	@cat $(TOP)/reports/5_route_summary.txt
 
-$(TOP)/6_final.sum: flow/final.tcl flow/common.tcl constraints/jarrah_corr.func.sdc $(TOP)/5_2_route.odb \
+$(TOP)/5_3_eco.sum: flow/eco.tcl flow/common.tcl constraints/jarrah_corr.func.sdc $(TOP)/5_2_route.odb \
+  $(VIEWS)/corr_slice_slow.lib $(VIEWS)/corr_slice_fast.lib FORCE
+	$(checksum)
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sum
+	$(call run,5_3_eco,env $(TOP_ENV) EXTRA_LIBS_SS=$(VIEWS)/corr_slice_slow.lib \
+	  EXTRA_LIBS_FF=$(VIEWS)/corr_slice_fast.lib $(OPENROAD) flow/eco.tcl)
+	@cat $(TOP)/reports/eco_after.txt
+
+$(TOP)/6_final.sum: flow/final.tcl flow/common.tcl constraints/jarrah_corr.func.sdc $(TOP)/5_3_eco.odb \
   $(VIEWS)/corr_slice_slow.lib $(VIEWS)/corr_slice_fast.lib FORCE
 	$(checksum)
 

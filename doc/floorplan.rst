@@ -38,14 +38,14 @@ The synthesized cells take 4,753 um² and the ten `fakeram_256x64` macros (16.72
      - 11,775 / 22,227
      - 53.0%
 
-The bank columns set 168 um of the height, so the south band under them is 28.5 um tall. That is twice the band of the first estimate (14 um), and it holds the input registers, the interpolators and the 576-bit result register with room for the result pins' wiring. Scan flops, taps and end caps are not counted in the start figure. With them the floorplan holds 12,339 um², 55.5% of the core.
+The bank columns set 169.7 um of the height (four macros and three gaps of 0.576 um), so the south band under them is 26.8 um tall. That is twice the band of the first estimate (14 um), and it holds the input registers, the interpolators and the 576-bit result register with room for the result pins' wiring. Scan flops, taps and end caps are not counted in the start figure. With them the floorplan holds 12,339 um², 55.5% of the core.
 
 Rows stop 2 um short of every macro edge that faces cells. The four rows along the south edge are removed, so that the pins reach their registers through a band free of cell pins.
 
 Inside the slice
 ----------------
 
-The macro has all 139 of its signal pins on one 42 um edge, on M4, and it blocks M1 to M4 over its whole area. We stand the eight banks in two columns of four against the west and east edges, flush with the north edge, which leaves a 28.5 um band along the south edge. Group A (banks 0 to 3, buffer 0) is the west column and group B (banks 4 to 7, buffer 1) the east column. Both columns have their pins facing the centre, so the west column is mirrored.
+The macro has all 139 of its signal pins on one 42 um edge, on M4, and it blocks M1 to M4 over its whole area. We stand the eight banks in two columns of four against the west and east edges, flush with the north edge, which leaves a 26.8 um band along the south edge. Macros in a stack stand 0.576 um (twelve M4 tracks) apart, because each macro's lowest pin lies at its bottom edge: abutted, the wire on that pin stood within M4 spacing of the macro below, which the router could not clear (run R13). Group A (banks 0 to 3, buffer 0) is the west column and group B (banks 4 to 7, buffer 1) the east column. Both columns have their pins facing the centre, so the west column is mirrored.
 
 The two left-feature macros stand stacked in the middle, flush with the north edge, with their pins facing west onto the MAC array. The scaler, the pooler and the bank write queue fill the space between the MAC array and both columns. The bank controller and the window aligner sit further south, between the two columns' pins. The band along the south edge holds the input registers, the interpolators and the 576-bit result register.
 
@@ -77,15 +77,17 @@ The two left-feature macros stand stacked in the middle, flush with the north ed
      - Lower-left corners (um)
    * - Banks 0, 1, 2, 3
      - MY (pins east)
-     - x = 0, y = 139.98, 97.98, 55.98, 13.98
+     - x = 0, y = 154.560, 111.984, 69.408, 26.832
    * - Banks 4, 5, 6, 7
      - R0 (pins west)
-     - x = 88.256, y = 139.98, 97.98, 55.98, 13.98
-   * - Left-feature store 0, 1
+     - x = 96.518, y = 154.560, 111.984, 69.408, 26.832
+   * - Left-feature store 0 (low word), 1 (high word)
      - R0 (pins west)
-     - x = 52.488, y = 139.98, 97.98
+     - x = 56.619, y = 154.560, 111.984
 
 The arrangement follows the data. Both build streams enter at the south edge and travel north once, to the MAC array, which reads 128 bits a cycle from both left-feature macros at one address. Finished dot products flow outward through the scaler and pooler into whichever column holds the buffer being built. A lookup reads four banks of one column, and the aligner sits where the read data of both columns meet. The 576-bit result, the widest bus in the slice, is formed in the south band just above its pins and never crosses the slice. Because every bank faces the centre, no bank connection has to go around the other column.
+
+Global placement in the slice aims at a cell density of 0.50. At 0.60 (run R13) it packed the cells between the west bank column and the left-feature pair and left the north-east quarter nearly empty, and nine in ten of the router's markers after its second pass lay in that strip. The top keeps 0.60, since its cells fill only part of its strip and notch.
 
 Slice pins
 ----------
@@ -117,7 +119,7 @@ Every slice pin is on the south edge, on M3 and M5. One pin edge keeps all eight
      -
      - 890
 
-The technology LEF gives M3 a pitch of 0.036 um and M5 a pitch of 0.048 um, so the 113.2 um edge holds 3,145 M3 tracks and 2,359 M5 tracks. With a pin on every fourth track of each layer there are 1,376 pin sites, of which the 890 pins take 65%. That leaves enough freedom to put each group below the unit it feeds. The result pins lie under the result register, the build and burst pins under the MAC array and the left store, the lookup pins under the bank controller, and `core_clk` at the middle of the edge. The pins are placed once at the floorplan and again after a first global placement, next to the cells they serve. In the first global route (run R6) the result pins kept their floorplan order, so that their nets ran along the edge and overflowed there.
+The technology LEF gives M3 a pitch of 0.036 um and M5 a pitch of 0.048 um, so the 113.2 um edge holds 3,145 M3 tracks and 2,359 M5 tracks. With a pin on every fourth track of each layer there are 1,376 pin sites, of which the 890 pins take 65%. That leaves enough freedom to put each group below the unit it feeds. The result pins lie under the result register, the build and burst pins under the MAC array and the left store, the lookup pins under the bank controller, and `core_clk` at the middle of the edge. The pins were placed by this plan at the floorplan and again after a first global placement, next to the cells they serve, because in the first global route (run R6) the result pins kept their floorplan order and their nets ran along the edge and overflowed there. Since run R16 the positions that R13 reached this way are frozen (flow/pins_slice.tcl, written by scripts/freeze_pins.tcl), so that the top's placement and routing stay valid when the slice is placed again.
 
 Top level
 ---------

@@ -5,7 +5,7 @@ source build/kit/kit.tcl
 source flow/common.tcl
 set_thread_count 8
 
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 
 # Fill
 # Decaps first where they fit, plain fillers in the gaps left

@@ -149,6 +149,16 @@ module lookup_dispatch (
   assign delayed_tag = tag_line[Depth-1];
 
   // checks
+  // The checks start once a reset has been seen, because a simulation can
+  // begin with the synchronizer released and every register at any value.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [7:0] recent_1;
   logic [7:0] recent_2;
   logic [7:0] recent_3;
@@ -166,7 +176,7 @@ module lookup_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int slice = 0; slice < 8; slice++) begin
         assert (!(slice_valid[slice] && (recent_1[slice] | recent_2[slice] | recent_3[slice])));
       end

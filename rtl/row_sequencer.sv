@@ -275,8 +275,18 @@ module row_sequencer (
   assign row_done = |row_complete;
 
   // checks
+  // The checks start once a reset has been seen, because a simulation can
+  // begin with the synchronizer released and every register at any value.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       for (int trunk = 0; trunk < 2; trunk++) begin
         if (burst_issue[trunk]) begin
           assert (work[pixel_index[trunk][2:0]] == 6'd0);

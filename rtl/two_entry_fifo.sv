@@ -62,8 +62,18 @@ module two_entry_fifo #(
   end
 
   // checks
+  // The checks start once a reset has been seen, because a simulation can
+  // begin with the synchronizer released and every register at any value.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && head_valid && tail_valid && !pop));
       assert (!(pop && !head_valid));
     end

@@ -182,3 +182,25 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - not run
      - 184,249 um2, 76%
      - `r6_top_first_pass.rst`
+   * - R16
+     - c6b4747
+     - corr_slice
+     - detailed route
+     - -0.3 (global route)
+     - -0.6
+     - +8.5
+     - 0
+     - 0
+     - 12,977 um2, 58%
+     - `r7_slice_routed.rst`
+   * - R17
+     - c6b4747
+     - jarrah_corr
+     - global route, overflow repair not converging
+     - +0.1 (after the tree)
+     - 0.0
+     - +5.2
+     - 153,464 to 265,551 in two-pass trials
+     - not run
+     - 184,294 um2, 76%
+     - `r8_top_r17.rst`

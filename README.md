@@ -2,38 +2,38 @@
 
 Jarrah-CORR builds the correlation volume of one stereo feature row and serves the update network's lookups into its four-level pyramid, one 576-bit result a cycle at 1.1 GHz. It is closed on ASAP7 with the 256x64 SRAM in place of the withdrawn 256x128 part: a top level, `jarrah_corr`, and a hardened partition, `corr_slice`, placed eight times, with ten `fakeram_256x64` macros in each slice.
 
-![corr_slice placed (run R8)](doc/images/corr_slice_place.png)
+![corr_slice routed (run R16)](doc/images/corr_slice_final.png)
 
-The picture is the placed slice of run R8 (commit dca8cf8) on its frozen outline of 113.238 x 196.83 um: the two bank columns at the west and east edges with their pins facing the logic, the left-feature pair in the middle of the north half, and the cells (grey) filling the rest, densest west of the left-feature pair. The placed top of run R12 is in doc/images/jarrah_corr_place.png.
+The picture is the routed slice of run R16 (commit c6b4747 and the ECO stage of the final commit) on its frozen outline of 113.238 x 196.83 um: the two bank columns at the west and east edges with their pins facing the logic, the left-feature pair in the middle of the north half, and the cells (grey) filling the rest.
 
-The design is **not signed off**. The RTL is frozen (commit 398ea3b), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is placed, clocked and globally routed without overflow, but its detailed route has not converged in any run (R7, R9, R13). The top is placed and clocked against views of the slice's global route (R14). Neither level has reached GDS, so no full sign-off run exists yet.
+The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top is placed and clocked with setup and hold met against views of the slice's global route (R17), but its global route overflows, so it has no detailed route and no GDS yet.
 
 ## Targets
 
-Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R13 (e605137) for the slice and R14 (e605137) for the top, except where a row names another run.
+Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 for the slice and R17 for the top, except where a row names another run. SIGNOFF_SLICE
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Lookup latency | at most 14 cycles | 14 (R1) | met |
+| Lookup latency | at most 14 cycles | 14 (R1, and every bench run since) | met |
 | Throughput | one result a cycle | 0 idle cycles in the sustained run (R1) | met |
 | Row build | at most 16,384 cycles | 15,104 (R1) | met |
-| Bench | every run passes | 10 of 10 (coverage run of 5b2ed6e) | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (5b2ed6e) | met, in CI |
-| Mutants | 85% and 70% caught | 26 of 30, 18 of 20 (5b2ed6e) | met, six survivors listed in runs/r1_function.rst |
+| Bench | every run passes | 10 of 10 on the RTL of the final commit | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (final commit) | met, in CI |
+| Mutants | 85% and 70% caught | top 26 of 30 and 18 of 20 (5b2ed6e); slice 23 of 30 and 13 of 20 (R16 sign-off run) | top met; slice open, in signoff/pending |
 | Slice size | 26,000 cells planned, 52,000 locked | 34,010 at synthesis | over plan, corrected in the specification |
 | Top size | 14,000 cells planned, 28,000 locked | 21,636 at synthesis | over plan, corrected in the specification |
-| Slice utilization | 53% at the start | 53.0% (R8, R13) | met |
-| Top channels | at most 12 um | 11.90 um between slices, 11.97 um between rows, on a floorplan of the final commit | met at the floorplan |
-| Slice setup and hold at SS/FF after global route | met | +0.4 ps setup, +5.0 ps hold (R13) | met at global route |
-| Slice global route | no overflow | 0 overflows (R8, R9, R13) | met |
-| Slice detailed route | no violations | 13,359 after the first pass and 2,895 after the second, about 20 minutes a pass (R13) | open |
-| Top setup and hold after the tree | met | -128 ps on the slice-to-strip result paths, -62 ps hold (R14) | open |
-| SLVT share | at most 35% of cells | 5.1% slice, 8.1% top placed (R8, R12) | met |
-| Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the placed slice (R8); at the top it failed on R12 and R14 (a slice 18 nm off the die); the final commit puts the slices on place_macro's grid, and a floorplan of it has all slices inside the die, but no placement of it has been checked | open at the top |
-| Scan chains | every chain shifts | slice 2 x 3,289, top 3 core chains of 2,420 to 2,421 and a cfg chain of 65 (R8, R12) | see Open items |
+| Slice utilization | 53% at the start | 53.0% (R16) | met |
+| Top channels | at most 12 um | 11.90 um between slices, 11.97 um between rows (R17) | met |
+| Slice setup and hold at SS/FF, extracted | met | +5.2 ps setup and +0.2 ps hold after the ECO stage (R16) | SLICE_SLACK |
+| Slice detailed route | no violations | 0 markers after five passes (R16) | met |
+| Slice DRC, LVS, IR drop | sign-off | SLICE_DECKS | SLICE_DECKS_STATUS |
+| Top setup and hold after the tree | met | +0.1 ps setup, +5.2 ps hold (R17, placement estimate) | met at the tree |
+| Top global route | no overflow in the strip (DR-10) | still overflowing after two rounds of ten repair passes (R17); a trial after two passes left 153,464 gcell overflows, most of them over the south-row slices | open |
+| SLVT share | at most 35% of cells | 5.1% slice, 10.2% top placed (R16, R17) | met |
+| Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the placed slice (R16) and the placed top (R17) | met |
+| Scan chains | every chain shifts | slice 2 x 3,289 (R13), top 3 core chains and a cfg chain (R12) | see Open items |
 | Four-state reset | no unknown control output | none unknown | met |
-| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 110 ps and 351 ps at SS after the tree (R13); top registers at 722 ps mean (R14) | open, in signoff/pending |
-| Setup and hold in every mode, IR drop, DRC, LVS | sign-off | not run | open, no level at GDS |
+| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 98 ps and 343 ps at SS on the routed slice (R16); top registers 715 to 856 ps at SS (R17) | open, in signoff/pending |
 
 ## Repository
 
@@ -72,8 +72,8 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | the slice, stage by stage |
-| `make place-top`, `make cts-top`, `make groute-top`, `make route-top`, `make final-top`, `make gds-top` | the top, built against early views of the slice's global route |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | the slice, stage by stage; `eco` swaps cells on setup paths for their SLVT twins on the routed database |
+| `make place-top`, `make cts-top`, `make groute-top`, `make route-top`, `make eco-top`, `make final-top`, `make gds-top` | the top, built against early views of the slice's global route |
 | `make views-early`, `make views` | the slice's abstract and timing views, from its global route or from the routed slice with its SPEF |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets of a placed level |
 | `make model` | the Murphi models of the buffer handover (outside CI, about 4 minutes) |
@@ -86,10 +86,9 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 
 ## Open items
 
-- Detailed routing of the slice does not converge: 15,192 violations after the first pass in R7, 17,023 in R9 and 13,359 in R13 after the M5 and M6 straps were spread from 2.16 to 5.4 um, at 20 to 25 minutes a pass. R13 is down to 2,895 after its second pass and about 2,500 late in its third, the best so far, but it did not finish within the session. The placement is dense west of the left-feature pair and nearly empty in the north-east quarter. No marker report has been read yet, because the router writes it only at the end of a run. Until a slice routes, neither level reaches GDS and `make signoff` stops there.
-- The clock trees miss the project's limits (signoff/pending): slice register skew about 110 ps against 50 and insertion up to 351 ps against 300; at the top the slices' branch takes 444 ps, so the top's registers sit at 722 ps against 550.
-- At the top, after the tree, the paths from the slices' result outputs to the column OR registers in the south strip miss setup by up to 128 ps, and hold repair leaves -62 ps (R14). The top's global route needs more than ten rounds of overflow repair.
-- The result output registers are on the balanced tree. Sign-off counts the lookup_res budget from the registers' mean arrival, against which an early branch needed about 450 ps of hold delay per output (R12). The interface's integration notes say so.
-- Flat timing (scripts/flat_timing.sh) runs and fails as it should on stand-in data, but has not run on extracted parasitics, since no level is routed.
-- The scan flush passes on the slice's global route of R9, with the chains ordered by clock leaf (2 chains of 3,289 flops). The top's reordered chains have not been flushed yet.
-- Six mutants survive the bench. Each is explained in runs/r1_function.rst, and none could be caught at the ports.
+- The top's global route does not converge (R17). Most of the overflow lies over the south-row slices, where only M7 runs north to south and the M7 straps leave some gcells with no capacity, while each north-row slice sends its 576 result nets down from 70 um of its edge. The next runs spread the slices' result pins over the whole edge and space the M7 straps more widely over the slices (runs/r8_top_r17.rst). Until then the top has no detailed route, no GDS and no sign-off run, and `make signoff` stops at the top's routing.
+- SLICE_OPEN
+- The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 715 and 856 ps at SS against 550, because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps (R17).
+- Flat timing (scripts/flat_timing.sh) runs and fails as it should on stand-in data, but has not run on extracted parasitics, since the top is not routed.
+- The scan flush passes on the slice's global route of R13, with the chains ordered by clock leaf (2 chains of 3,289 flops). The top's reordered chains have not been flushed yet.
+- Six mutants survive the top's bench, each explained in runs/r1_function.rst. The slice's own mutant draw (R16) leaves seven of 30 and seven of 20, in the bank controller, the window aligner and the scan-mode reset, and is in signoff/pending until the bench observes them.
