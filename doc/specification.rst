@@ -290,6 +290,9 @@ Changes after the freeze:
    * - `result_collect`
      - The west and east pairs of columns are ORed into two kept nets before the transfer register, so that each pair is combined beside its column registers.
      - Global route of R15: synthesis had made one four-input OR per bit beside the output registers, and 1,728 collection nets crossed the south strip where the plan counts 576 (design review, DR-10).
+   * - `row_sequencer`, `lookup_dispatch`, `two_entry_fifo`
+     - The assertions start once a reset has been seen. Synthesis ignores them, so the netlists do not change.
+     - Sign-off gate simulation of R16: from all ones, the synchronized reset reads released at time 0 and the assertions fired before the reset acted.
 
 The top synthesizes to 21,636 cells after this change (16.5% SLVT), 732 more than at the freeze.
 

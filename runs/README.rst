@@ -183,12 +183,12 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - 184,249 um2, 76%
      - `r6_top_first_pass.rst`
    * - R16
-     - c6b4747
+     - c6b4747, ECO stage of the final commit
      - corr_slice
-     - detailed route
-     - -0.3 (global route)
-     - -0.6
-     - +8.5
+     - GDS and sign-off (OPEN: mutants, port skew)
+     - +5.2 (extracted, after the ECO)
+     - 0.0
+     - +0.2
      - 0
      - 0
      - 12,977 um2, 58%

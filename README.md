@@ -10,23 +10,23 @@ The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the la
 
 ## Targets
 
-Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 for the slice and R17 for the top, except where a row names another run. SIGNOFF_SLICE
+Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 for the slice and R17 for the top, except where a row names another run. The slice's sign-off run of R16 (the final commit's flow) ends `SIGNOFF OPEN corr_slice (not signed off): 25 passed; open: mutants, clocks`, so every check passes except the two on the pending list. Its figures are in runs/signoff.csv.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Lookup latency | at most 14 cycles | 14 (R1, and every bench run since) | met |
 | Throughput | one result a cycle | 0 idle cycles in the sustained run (R1) | met |
 | Row build | at most 16,384 cycles | 15,104 (R1) | met |
-| Bench | every run passes | 10 of 10 on the RTL of the final commit | met |
+| Bench | every run passes | every run passes on the RTL of the final commit, and in gate simulation of the slice (R16) | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (final commit) | met, in CI |
-| Mutants | 85% and 70% caught | top 26 of 30 and 18 of 20 (5b2ed6e); slice 23 of 30 and 13 of 20 (R16 sign-off run) | top met; slice open, in signoff/pending |
+| Mutants | 85% and 70% caught | top 26 of 30 and 18 of 20 (5b2ed6e); slice 24 of 30 and the control share met (last R16 sign-off run; 23 of 30 and 13 of 20 in an earlier one) | top met; slice open, in signoff/pending |
 | Slice size | 26,000 cells planned, 52,000 locked | 34,010 at synthesis | over plan, corrected in the specification |
 | Top size | 14,000 cells planned, 28,000 locked | 21,636 at synthesis | over plan, corrected in the specification |
 | Slice utilization | 53% at the start | 53.0% (R16) | met |
 | Top channels | at most 12 um | 11.90 um between slices, 11.97 um between rows (R17) | met |
-| Slice setup and hold at SS/FF, extracted | met | +5.2 ps setup and +0.2 ps hold after the ECO stage (R16) | SLICE_SLACK |
+| Slice setup and hold at SS/FF, extracted | met | +5.2 ps setup and +0.2 ps hold after the ECO stage (R16) | met (sign-off: slack 36 of 36 items) |
 | Slice detailed route | no violations | 0 markers after five passes (R16) | met |
-| Slice DRC, LVS, IR drop | sign-off | SLICE_DECKS | SLICE_DECKS_STATUS |
+| Slice DRC, LVS, IR drop, routing | sign-off | DRC 3 of 3, LVS 7 of 7, routing 6 of 6, IR drop 0.44% on VDD and 0.64% on VSS against 1.0% (R16 sign-off run) | met |
 | Top setup and hold after the tree | met | +0.1 ps setup, +5.2 ps hold (R17, placement estimate) | met at the tree |
 | Top global route | no overflow in the strip (DR-10) | still overflowing after two rounds of ten repair passes (R17); a trial after two passes left 153,464 gcell overflows, most of them over the south-row slices | open |
 | SLVT share | at most 35% of cells | 5.1% slice, 10.2% top placed (R16, R17) | met |
@@ -87,8 +87,8 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 ## Open items
 
 - The top's global route does not converge (R17). Most of the overflow lies over the south-row slices, where only M7 runs north to south and the M7 straps leave some gcells with no capacity, while each north-row slice sends its 576 result nets down from 70 um of its edge. The next runs spread the slices' result pins over the whole edge and space the M7 straps more widely over the slices (runs/r8_top_r17.rst). Until then the top has no detailed route, no GDS and no sign-off run, and `make signoff` stops at the top's routing.
-- SLICE_OPEN
+- The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85% (23 of 30, and 13 of 20 control mutants against 70%, in an earlier draw). Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean, the second new bench runs for the bank controller, the window aligner and the scan-mode reset.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 715 and 856 ps at SS against 550, because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps (R17).
 - Flat timing (scripts/flat_timing.sh) runs and fails as it should on stand-in data, but has not run on extracted parasitics, since the top is not routed.
 - The scan flush passes on the slice's global route of R13, with the chains ordered by clock leaf (2 chains of 3,289 flops). The top's reordered chains have not been flushed yet.
-- Six mutants survive the top's bench, each explained in runs/r1_function.rst. The slice's own mutant draw (R16) leaves seven of 30 and seven of 20, in the bank controller, the window aligner and the scan-mode reset, and is in signoff/pending until the bench observes them.
+- Six mutants survive the top's bench, each explained in runs/r1_function.rst. The slice's own mutant draws (R16) leave six or seven of 30 alive, in the bank controller, the window aligner and the scan-mode reset, which is in signoff/pending until the bench observes them.
