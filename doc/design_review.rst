@@ -58,17 +58,17 @@ Severity is high for wrong results or a missed target, medium for a failure in a
      - The die is too narrow for the staggered rows: 4 x 107 + 3 x 12 + 52 = 516 um against 505 um.
      - High
      - Slices of 105 x 182 um and a die of 508 x 421 um, 1.21:1 (Jarrah-CORR floorplan, clocks and power, Top level).
-     - Floorplan check in CI (outline, pin sides, macros, layers): passes on the planned outline; the outline for the measured cell area is still to be fixed
+     - Floorplan check on the frozen outline of 540.756 x 450.9 um (run R17): all eight slices inside the die, channels of 11.90 and 11.97 um, 13 of 13 items pass
    * - DR-10
      - A 30 um south strip carries about 1,150 horizontal nets at its busiest cut against about 820 usable tracks.
      - Medium
      - A 45 um south strip, with about 1,230 usable tracks.
-     - The top's global route congestion map (not run yet)
+     - The top's global route congestion map (runs R15 and R17): not met. Synthesis first merged the column ORs so that 1,728 collection nets crossed the strip, which the RTL now prevents; the overflow left lies mostly over the south-row slices, where the north row's results cross on M7 (runs/r8_top_r17.rst)
    * - DR-11
      - The interpolator stage at edge 6 does a 17-bit subtraction and a 17 x 7 multiply, about 800 ps at SS.
      - Medium
      - The nine differences are formed in the aligner stage at edge 5, and edge 6 only multiplies. The latency is unchanged.
-     - Placed timing of the slice at SS: WNS 0 ps after repair, worst paths in the interpolator product stage before it
+     - Placed timing of the slice at SS: WNS 0 ps after repair, worst paths in the interpolator product stage before it; the routed slice of R16 meets setup with extracted parasitics after the ECO stage, and its worst paths are SRAM write data
    * - DR-12
      - A pixel that reaches d = 0 completes a word of every level in one cycle, which fills a four-entry write queue with no room left.
      - Low

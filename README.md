@@ -31,7 +31,7 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Top global route | no overflow in the strip (DR-10) | still overflowing after two rounds of ten repair passes (R17); a trial after two passes left 153,464 gcell overflows, most of them over the south-row slices | open |
 | SLVT share | at most 35% of cells | 5.1% slice, 10.2% top placed (R16, R17) | met |
 | Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the placed slice (R16) and the placed top (R17) | met |
-| Scan chains | every chain shifts | slice 2 x 3,289 (R13), top 3 core chains and a cfg chain (R12) | see Open items |
+| Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16); top 3 core chains and a cfg chain stitched (R17), not flushed since R12 | slice met; top see Open items |
 | Four-state reset | no unknown control output | none unknown | met |
 | Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 98 ps and 343 ps at SS on the routed slice (R16); top registers 715 to 856 ps at SS (R17) | open, in signoff/pending |
 
@@ -90,5 +90,5 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85% (23 of 30, and 13 of 20 control mutants against 70%, in an earlier draw). Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean, the second new bench runs for the bank controller, the window aligner and the scan-mode reset.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 715 and 856 ps at SS against 550, because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps (R17).
 - Flat timing (scripts/flat_timing.sh) runs and fails as it should on stand-in data, but has not run on extracted parasitics, since the top is not routed.
-- The scan flush passes on the slice's global route of R13, with the chains ordered by clock leaf (2 chains of 3,289 flops). The top's reordered chains have not been flushed yet.
+- The scan flush passes on the routed slice of R16, with the chains ordered by clock leaf (2 chains of 3,289 flops). The top's reordered chains have not been flushed yet.
 - Six mutants survive the top's bench, each explained in runs/r1_function.rst. The slice's own mutant draws (R16) leave six or seven of 30 alive, in the bank controller, the window aligner and the scan-mode reset, which is in signoff/pending until the bench observes them.
