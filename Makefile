@@ -225,6 +225,11 @@ TOP_WIRE_RC := -resistance 1.60E-02 -capacitance 1.71E-01
 # the slices (R19 trials), with M8 closed to signals
 TOP_GRT_ADJUST := M2 0.2 M3 0.15 M4-M6 0.15 M7 0 M8 1.0
 
+# Slew limit of the top's flow at every pin, the kit's own 320 ps. The slice's
+# model gives its pins none, and without it a net to four slices ended in
+# 2,300 ps of slew on the trial global routes (R22 trials).
+TOP_MAX_SLEW := 320
+
 .PHONY: floorplan-top pdn-top place-top
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
@@ -247,7 +252,7 @@ $(TOP)/4_place.sum: flow/place.tcl flow/common.tcl flow/scan_stitch.tcl constrai
 	$(checksum)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.sum
-	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.60 SNAP_TO_ROWS=1 SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" \
+	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.60 SNAP_TO_ROWS=1 SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
 	  EXTRA_LIBS=$(VIEWS_EARLY)/corr_slice_slow.lib SCAN_CHAINS="{core_clk 16 3} {cfg_clk 19 1}" SCAN_EDGE=west ROUTABILITY=0 \
 	  SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" \
 	  $(OPENROAD) flow/place.tcl)
@@ -263,7 +268,7 @@ final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
 TOP_VIEWS := $(VIEWS_EARLY)/corr_slice_slow.lib $(VIEWS_EARLY)/corr_slice_fast.lib $(VIEWS_EARLY)/corr_slice_slow.clock
-TOP_ENV := OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 SNAP_TO_ROWS=1 SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" \
+TOP_ENV := OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 SNAP_TO_ROWS=1 SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
   EXTRA_LIBS_SS=$(VIEWS_EARLY)/corr_slice_slow.lib EXTRA_LIBS_FF=$(VIEWS_EARLY)/corr_slice_fast.lib
 
 $(TOP)/5_cts.sum: flow/cts.tcl flow/common.tcl flow/scan_restitch.tcl flow/clock_plan_top.tcl constraints/jarrah_corr.func.sdc $(TOP)/4_place.odb \
@@ -283,7 +288,7 @@ $(TOP)/5_1_grt.sum: flow/global_route.tcl flow/common.tcl constraints/jarrah_cor
 	$(checksum)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
-	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=placement \
+	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=placement TIMING_ESTIMATE=global_routing \
 	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 

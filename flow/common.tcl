@@ -45,6 +45,18 @@ proc read_wire_rc {} {
   }
 }
 
+# Flow slew limit
+# The slice's timing model gives its pins no slew limit, so a top net that
+# runs to four slices could end in 2,300 ps of slew with nothing for the repair
+# to see (R19's placement on trial global routes). With MAX_SLEW (ps) the flow
+# holds every pin of the level to that limit. Sign-off keeps the libraries'
+# own limits.
+proc flow_slew_limit {} {
+  if {[info exists ::env(MAX_SLEW)]} {
+    set_max_transition $::env(MAX_SLEW) [current_design]
+  }
+}
+
 # Legalization
 # At the top, rows stand only outside the slices, and a cell that the repair
 # puts over a slice may lie 98 um from the nearest row, far beyond the

@@ -20,6 +20,7 @@ puts -nonewline $sdc_log
 if {[regexp -line {^.*not found.*$} $sdc_log unmatched]} {
   error "constraint matches nothing: $unmatched"
 }
+flow_slew_limit
 
 # Wires
 read_wire_rc
@@ -52,6 +53,7 @@ source flow/scan_restitch.tcl
 # Port budgets follow the registers' mean arrival once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+flow_slew_limit
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -13,6 +13,7 @@ read_corners
 set flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+flow_slew_limit
 set_propagated_clock [all_clocks]
 read_wire_rc
 
@@ -67,14 +68,22 @@ if {$estimate ne "placement"} {
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_design.rpt
 
+# TIMING_ESTIMATE (default REPAIR_ESTIMATE) chooses the parasitics of the
+# timing repair. The top repairs its timing on the global routes, since the
+# placement estimate missed paths of up to 190 ps there (R22 trials), while
+# the few nets that the timing repair changes are re-routed quickly. On the
+# global routes' estimate the router's incremental mode starts after the
+# repair, as in the slice: started before, it leaves no routes to estimate
+# from (EST-0005, R22).
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
-if {$estimate eq "placement"} {
+set timing_estimate [expr {[info exists ::env(TIMING_ESTIMATE)] ? $::env(TIMING_ESTIMATE) : $estimate}]
+if {$timing_estimate eq "placement"} {
   global_route -start_incremental
 }
-estimate_parasitics -$estimate
+estimate_parasitics -$timing_estimate
 repair_timing -setup -repair_tns 100 -max_utilization 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-if {$estimate ne "placement"} {
+if {$timing_estimate ne "placement"} {
   global_route -start_incremental
 }
 legalize

@@ -1,10 +1,11 @@
 # Global and detailed placement with a first timing repair at the SS corner
 # Environment: OUT, SDC, TOP_LAYER, PLACE_DENSITY, SCAN_CHAINS, SCAN_EDGE, and at the top EXTRA_LIBS
-# (the slice's model) and SCAN_LAST (flops on the early clock branch)
+# (the slice's model) and SCAN_LAST (flops on the early clock branch); MAX_SLEW
+# (flow_slew_limit) and THREADS (default 8)
 set out $::env(OUT)
 source build/kit/kit.tcl
 source flow/common.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 read_db $out/3_pdn.odb
 # The kit's Liberty has timing groups on output pins, which are ignored
@@ -25,6 +26,8 @@ puts -nonewline $sdc_log
 if {[regexp -line {^.*not found.*$} $sdc_log unmatched]} {
   error "constraint matches nothing: $unmatched"
 }
+
+flow_slew_limit
 
 # Wires
 read_wire_rc
