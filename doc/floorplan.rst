@@ -178,7 +178,7 @@ The keep-out for the process and thermal monitor has a placement blockage and a 
 
 The west notch holds the units that face the west pins: both `reset_sync` instances, `axil_regs`, `feat_ingress`, `row_sequencer` and `event_counters`. Both broadcast trunks start there. The south strip holds `lookup_dispatch`, `result_collect` and the south-row trunk, and the middle channel holds the north-row trunk. Channels between slices are 12 um wide and hold no cells. Beside the slices, rows stand only in the west notch and in the free area east of the north row. In R17 the channels had rows, and the placer filled the south channels with collection registers, OR gates and buffers, about 1,000 cells in each. Every north-row result was then drawn into a 12 um channel, and the global route overflowed there and over the slices beside it (runs R17 and R19).
 
-A buffer that the repair puts on a wire over a slice is moved to the nearest row before legalization, since the legalizer looks only 27 um around a cell and half a slice is 98 um. Before routing, the top estimates its signal wires with the mean resistance and capacitance of M4 to M7 (16 ohm and 0.171 fF per um), because its nets are mostly long and run on those layers. With the kit's average, which M2 and M3 dominate, the repair after global placement inserted 1,574 buffers in 1,224 nets, most of them on the wires over the slices, and with the upper layers' values 105 buffers in 54 nets (R19).
+A buffer that the repair puts on a wire over a slice is moved to the nearest row before legalization, since the legalizer looks only 27 um around a cell and half a slice is 98 um. Before routing, the top estimates its signal wires with the mean resistance and capacitance of M4 to M7 (16 ohm and 0.171 fF per um), because its nets are mostly long and run on those layers. With the kit's average, which M2 and M3 dominate, the repair after global placement inserted 1,574 buffers in 1,224 nets, most of them on the wires over the slices, and with the upper layers' values 105 buffers in 54 nets (R19). The global routes of R22 put the nets longer than 100 um on a mix that averages 25.5 ohm per um (14% on M2, 23% on M3), so the estimate is optimistic for them, and setup on the global routes was 260 ps worse than the repair's last figure. The top's flow also holds every pin, the slices' pins included, to the kit's slew limit of 320 ps: the slice's timing model gives its pins none, and without it a broadcast net to four slices kept one buffer and 2.3 ns of slew at the far slice (R22).
 
 The top's own 20,904 synthesized cells need a small share of the 63,900 um² outside the slices and the keep-out. The strip, the notch and the channels are therefore sized by their wiring and not by their cells.
 

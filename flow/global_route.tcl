@@ -69,12 +69,12 @@ legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_design.rpt
 
 # TIMING_ESTIMATE (default REPAIR_ESTIMATE) chooses the parasitics of the
-# timing repair. The top repairs its timing on the global routes, since the
-# placement estimate missed paths of up to 190 ps there (R22 trials), while
-# the few nets that the timing repair changes are re-routed quickly. On the
-# global routes' estimate the router's incremental mode starts after the
-# repair, as in the slice: started before, it leaves no routes to estimate
-# from (EST-0005, R22).
+# timing repair. On the global routes' estimate the router's incremental mode
+# starts after the repair, as in the slice: started before, it leaves no
+# routes to estimate from (EST-0005). The top's timing repair on the global
+# routes found 1,171 endpoints to mend and had not finished its first pass
+# after 25 minutes (R22), so the top repairs its timing on the placement
+# estimate as well.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set timing_estimate [expr {[info exists ::env(TIMING_ESTIMATE)] ? $::env(TIMING_ESTIMATE) : $estimate}]
 if {$timing_estimate eq "placement"} {

@@ -238,7 +238,7 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - 183,521 um2, 75%
      - `r11_top_r20.rst`
    * - R21
-     - final commit
+     - 32310e2
      - jarrah_corr
      - global route
      - -510.5 (global routes)
@@ -248,3 +248,14 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - not run
      - 183,521 um2, 75%
      - `r11_top_r20.rst`
+   * - R22
+     - 952fd8f with the timing repair on the placement estimate, as the commit that records R22 sets it
+     - jarrah_corr
+     - global route (detailed route started and stopped after one pass, 48,283 violations)
+     - -279.4 (global routes)
+     - -42,818
+     - -9.8
+     - 4,053 after ten passes
+     - not finished
+     - 183,563 um2, 75%
+     - `r12_top_r22.rst`

@@ -65,4 +65,63 @@ The anchors put the registers where their outputs are short, but then all 570 tr
 
 With a slew limit of 320 ps, the kit's own, at every pin of the level, the first repair found 634 slew violations instead of 609 and the broadcast paths left the list: one slice pin remains among the violating endpoints. Tighter limits added thousands of buffers and made timing worse on the routes. What remains at 320 ps are paths inside the top, which the placement estimate (the mean of M4 to M7) sees as met: the 32-bit stall counter behind `lookup_buffer_reg` (-193 ps, 27 endpoints), the lookup dispatch head and the lookup word registers.
 
-The flow therefore sets MAX_SLEW = 320 at the top for placement, the clock tree and the global route, and repairs timing (not electrical rules) on the global routes' parasitics, since the timing repair changes few nets.
+The flow therefore sets MAX_SLEW = 320 at the top for placement, the clock tree and the global route.
+
+R22: the flow with the slew limit
+---------------------------------
+
+Placement gave 27,910 cells (11.0% SLVT). After the tree the registers lie between 737.9 and 820.7 ps at SS, with setup +4.34 ps and hold +9.07 ps on the placement estimate. Ten passes of the global router took 21.6 minutes and left 4,053 gcells over capacity (R20: 3,256), again nearly all horizontal:
+
+::
+
+  M2     1923370   470717   24.47%   10 / 0 / 1003
+  M4     1917923   531456   27.71%   10 / 0 / 1307
+  M6     1324515   262769   19.84%    9 / 0 / 1716
+  Total 12640963  2809528   22.23%   31 / 5 / 4053
+
+Timing on the global routes, after the repairs on the placement estimate:
+
+::
+
+  registers_ss 7262 min 771.4 mean 799.4 max 834.3 ps
+  worst slack max -279.35
+  tns max -42817.96
+  worst slack min -9.78
+
+That is 231 ps better than R21 in worst slack and 57,000 ps in TNS, but the broadcast pins of `u_slice_6` and `u_slice_4` are still the worst endpoints (148 of the 200 listed). On the worst path the repair on the placement estimate had chosen a BUFx2 and a BUFx3 to carry the net along the strip, and on the routes they take 272 and 197 ps:
+
+::
+
+  g_trunk[0].u_trunk.slice_left_data[124]_reg/QN (SDFHx1)   163.19
+  _24155_/Y (INVx3)                                         154.63
+  place9837/Y (BUFx2)                                       272.26
+  place9836/Y (BUFx3)                                       196.62
+  u_slice_6/left_wr_data[124] (corr_slice)                   56.45
+  slack (VIOLATED)                                         -279.35
+
+The repair on the placement estimate reported -17.3 ps at its end, so the estimate still misses about 260 ps on these nets. The guides of R22 show why: nets longer than 100 um have 14% of their length on M2 and 23% on M3, and their mean resistance is 25.5 ohm per um against the 16.0 ohm per um of the M4 to M7 mean that the top's estimate assumes (capacitance 0.169 fF per um against 0.171). The lengths are those of the guides, which count each gcell crossed in full.
+
+The reset input `core_rst_n` misses by 17 ps: its input delay is counted from the registers' mean arrival (871 ps) while its max delay of one period ignores clock latency, which leaves 38 ps for the pin-to-synchronizer path. The constraint has to count from the pin.
+
+Repair on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same stage was run a second time with the timing repair on the global routes' parasitics. It found 1,171 violating endpoints (-279.3 ps, TNS -85,679 ps by its own count) and had not reported the end of its first pass after 26 minutes, so it was stopped. With incremental routing, every move re-routes its nets through the router's overflow passes, as repair_design did in R20. The flow keeps the repair on the placement estimate, and TIMING_ESTIMATE stays a switch of the stage.
+
+Detailed route started and stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of R22 was started on 14 threads, against the flow's own rule that only a global route without overflow and with timing nearly met goes on to detailed routing, to see how the top's wiring behaves. Its first pass took 40 minutes and left 48,283 violations; the second pass reached 10% in 6.6 minutes with 46,169, so it would have run for hours without converging, and it was stopped:
+
+::
+
+  Viol/Layer       M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Corner Spacing    0      0      0      0      0      0      0      7      0      0      0      0
+  CutSpcTbl         0      0      0      0    882      0    914      0    714      0   2610      0
+  EOL               0    487      0    421      0    444      0    132      0     40      0      1
+  Metal Spacing    30    441      0   1541      0    556      0    765      0   1527      0    139
+  Recheck           6   1618      0   1535      0    937      0    321      0     96      0      9
+  Short             0   2075    285   1631    106   1347    145   1352    306   2876   1135   3436
+  eolKeepOut        0   2569      0   1473      0   2840      0   3109      0   4042      0   3383
+
+The stopped run wrote no marker report, so the markers' positions were not read. By layer, two fifths of them (19,294) lie on M6, V6 and M7. M7 carries the top's straps (a VDD and VSS pair every 10.8 um, 14.5% of the layer) with stacked vias down to the rails and to the slices' M6 straps, and it is the only layer on which signals cross the slices. That makes the straps' pitch and the vias' cut pitch the first suspects for the upper markers, and the 4,053 overflowing gcells of M2, M4 and M6 the likely source of the lower ones; neither is shown yet. The next detailed route waits for a global route without overflow and with timing nearly met.

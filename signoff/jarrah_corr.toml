@@ -1,5 +1,8 @@
 include = "signoff/jarrah_corr.limits.toml"
 design = "designs/jarrah_corr.json"
+# The top holds eight slices of about 34,000 cells and ten SRAMs each, so
+# every tool gets four times its default time.
+patience = 4
 
 [files]
 synth = "build/jarrah_corr/1_synth.v"

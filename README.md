@@ -6,11 +6,11 @@ Jarrah-CORR builds the correlation volume of one stereo feature row and serves t
 
 The picture is the routed slice of run R16 (commit c6b4747 and the ECO stage of commit e1fdd8b) on its frozen outline of 113.238 x 196.83 um: the two bank columns at the west and east edges with their pins facing the logic, the left-feature pair in the middle of the north half, and the cells (grey) filling the rest.
 
-The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top is placed, clocked and globally routed against views of the slice's global route (R19 to R21), with 3,256 gcells over capacity after ten passes, but setup on its global routes misses by up to 510 ps, so it has no detailed route and no GDS yet.
+The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top is placed, clocked and globally routed against views of the slice's global route (R19 to R22). Its global route leaves 4,053 gcells over capacity after ten passes and setup on the global routes misses by up to 279 ps (R22), and a first detailed route left 48,283 violations after its first pass and was stopped, so the top has no GDS and no sign-off run yet.
 
 ## Targets
 
-Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 for the slice and R19 to R21 for the top (R21 with the final commit's flow), except where a row names another run. The slice's sign-off run of R16 (the flow of commit e1fdd8b) ends `SIGNOFF OPEN corr_slice (not signed off): 25 passed; open: mutants, clocks`, so every check passes except the two on the pending list. Its figures are in runs/signoff.csv.
+Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 for the slice and R19 to R22 for the top (R22 with the final commit's flow), except where a row names another run. The slice's sign-off run of R16 (the flow of commit e1fdd8b) ends `SIGNOFF OPEN corr_slice (not signed off): 25 passed; open: mutants, clocks`, so every check passes except the two on the pending list. Its figures are in runs/signoff.csv.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -27,13 +27,14 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Slice setup and hold at SS/FF, extracted | met | +5.2 ps setup and +0.2 ps hold after the ECO stage (R16) | met (sign-off: slack 36 of 36 items) |
 | Slice detailed route | no violations | 0 markers after five passes (R16) | met |
 | Slice DRC, LVS, IR drop, routing | sign-off | DRC 3 of 3, LVS 7 of 7, routing 6 of 6, IR drop 0.44% on VDD and 0.64% on VSS against 1.0% (R16 sign-off run) | met |
-| Top setup and hold | met | +2.9 ps setup and -4.7 ps hold after the tree (R20, placement estimate); -510.5 ps setup and -40.3 ps hold on the global routes (R21) | open |
-| Top global route | no overflow in the strip (DR-10) | 3,256 gcells over capacity after ten passes, in the middle channel and the strip (R20), against 153,464 after two passes in R17 | open |
-| SLVT share | at most 35% of cells | 5.1% slice, 11.4% top placed (R16, R19) | met |
+| Top setup and hold | met | +4.3 ps setup and +9.1 ps hold after the tree (R22, placement estimate); -279.4 ps setup and -9.8 ps hold on the global routes (R22; R21: -510.5 and -40.3) | open |
+| Top global route | no overflow in the strip (DR-10) | 4,053 gcells over capacity after ten passes, nearly all horizontal (R22; R20: 3,256), against 153,464 after two passes in R17 | open |
+| Top detailed route | no violations | 48,283 after the first pass; stopped in the second (R22) | open |
+| SLVT share | at most 35% of cells | 5.1% slice, 11.0% top placed (R16, R22) | met |
 | Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the placed slice (R16) and the placed top (R19) | met |
 | Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16); top with all eight routed slices, 20 chains and 59,951 scan flops flushed on the clocked top of R20 | met |
 | Four-state reset | no unknown control output | none unknown | met |
-| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 98 ps and 343 ps at SS on the routed slice (R16); top registers 741 to 826 ps at SS after the tree (R20) | open, in signoff/pending |
+| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 98 ps and 343 ps at SS on the routed slice (R16); top registers 738 to 821 ps at SS after the tree (R22) | open, in signoff/pending |
 
 ## Repository
 
@@ -86,7 +87,7 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 
 ## Open items
 
-- The top is not routed. R19 found why R17's global route overflowed: the placer had filled the channels between the south-row slices, and the global router closes its highest layer over a macro whose obstructions reach the layer below, so M7 had no capacity over any slice. The channels now hold no rows, and the top's global route runs up to M8 with M8 closed to signals (runs/r10_top_r19.rst). Ten passes leave 3,256 gcells over capacity (R20), but setup on the global routes misses by 446 ps, and by 510 ps with resistance-aware layer assignment (R21, runs/r11_top_r20.rst). The long nets run along the strip on M2 and M4, and the placer pulled the south-row broadcast registers west into the notch instead of beside the slices' pins. The next run holds each slice's share of the broadcast trunk beside its pins and judges the placement on global routes. Until the top's timing is near met on its global routes, it has no detailed route, no GDS and no sign-off run, and `make signoff` stops at the top's routing.
+- The top is not routed. R19 found why R17's global route overflowed: the placer had filled the channels between the south-row slices, and the global router closes its highest layer over a macro whose obstructions reach the layer below, so M7 had no capacity over any slice. The channels now hold no rows, and the top's global route runs up to M8 with M8 closed to signals (runs/r10_top_r19.rst). R22 (runs/r12_top_r22.rst) found that no repair had touched the nets from the top to the slices, because the slice's model gives its pins no slew limit; the top's flow now holds every pin to the kit's 320 ps, which took setup on the global routes from -510 ps (R21) to -279 ps. What remains is the estimate: the repairs judge wires with the mean of M4 to M7 (16.0 ohm per um), while R22's global routes put nets over 100 um on a mix that averages 25.5 ohm per um, with 14% on M2 and 23% on M3. Repairing timing on the global routes themselves did not finish its first pass in 26 minutes. Ten overflow passes leave 4,053 gcells over capacity, and the detailed route, started anyway to see its behaviour, left 48,283 violations after its first 40-minute pass, two fifths of them on M6, V6 and M7, where the top's M7 straps are the first suspect; it was stopped. So the top has no GDS and no sign-off run, and `make signoff` stops at the top's detailed route.
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 741 and 826 ps at SS against 550 after the tree (R20), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps.
 - Flat timing (scripts/flat_timing.sh) runs and fails as it should on stand-in data, but has not run on extracted parasitics, since the top is not routed.
