@@ -111,9 +111,12 @@ set_output_delay {*}$cfg -min 0 [get_ports {scan_out[19]}]
 # Resets
 # Both reset pins are asynchronous and only sampled as data by the first stage
 # of their synchronizer. One period of the domain's clock bounds that path, and
-# it has no hold check. The input delay of 0 only makes the path a timed one.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg 0 [get_ports cfg_rst_n]
+# it has no hold check. The input delay of 0 only makes the path a timed one,
+# so it is counted from the clock's edge at the pin: counted from the
+# registers' mean arrival like the other ports, it left 38 ps of the period to
+# the wire from the pin to the synchronizer (R22).
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset.stage\[0\]_reg/D}]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 1818 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins {u_cfg_reset.stage\[0\]_reg/D}]

@@ -103,6 +103,11 @@ The repair on the placement estimate reported -17.3 ps at its end, so the estima
 
 The reset input `core_rst_n` misses by 17 ps: its input delay is counted from the registers' mean arrival (871 ps) while its max delay of one period ignores clock latency, which leaves 38 ps for the pin-to-synchronizer path. The constraint has to count from the pin.
 
+Where the global route overflows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The congestion report of R22 lists 3,999 horizontal and 24 vertical overflows. Binned in 6 um squares, they lie at the middle channel and in the 25 um of the south row just below it, at x = 150 to 170 um and x = 270 to 290 um (under `u_slice_3` and `u_slice_5`, above the channels beside `u_slice_2`), with a little at x = 400 um. 2,413 of them are in gcells with no horizontal capacity at all, that is, over the south-row slices, where M1 to M6 are blocked and M8 is closed: the router has spilled horizontal wiring out of a full channel. Of the 2,047 nets through the overflowing gcells, 822 carry the results and other outputs of the north-row slices (`u_slice_3` 311, `u_slice_7` 196, `u_slice_5` 193, `u_slice_1` 122, counted back through their buffers to the driver), and 556 are the broadcast trunk's outputs. The channel has rows along its whole length, and the repair's buffers for the north-row outputs stand in it: 566 of the 579 loads on the outputs of `u_slice_3` are buffers in the channel, 12 are in the strip. Those nets then make their jog towards the column registers in the strip (the north row is shifted 52 um against the south row) inside the 12 um channel instead of in the 45 um strip, on top of the north trunk that runs along it. The top's clock spine for the north row also runs in the channel, so the rows cannot simply go; what the channel holds is the next floorplan question.
+
 Repair on the global routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
