@@ -249,7 +249,7 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - 183,521 um2, 75%
      - `r11_top_r20.rst`
    * - R22
-     - 952fd8f with the timing repair on the placement estimate, as the commit that records R22 sets it
+     - b3330d9
      - jarrah_corr
      - global route (detailed route started and stopped after one pass, 48,283 violations)
      - -279.4 (global routes)
@@ -258,4 +258,15 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - 4,053 after ten passes
      - not finished
      - 183,563 um2, 75%
+     - `r12_top_r22.rst`
+   * - R23
+     - b3330d9 with the top's wire estimate at R22's layer mix (trial)
+     - jarrah_corr
+     - global route
+     - -376.5 (global routes)
+     - -79,504
+     - -34.5
+     - 6,966 after twenty passes
+     - not run
+     - 184,329 um2, 76%
      - `r12_top_r22.rst`

@@ -130,3 +130,22 @@ The detailed route of R22 was started on 14 threads, against the flow's own rule
   eolKeepOut        0   2569      0   1473      0   2840      0   3109      0   4042      0   3383
 
 The stopped run wrote no marker report, so the markers' positions were not read. By layer, two fifths of them (19,294) lie on M6, V6 and M7. M7 carries the top's straps (a VDD and VSS pair every 10.8 um, 14.5% of the layer) with stacked vias down to the rails and to the slices' M6 straps, and it is the only layer on which signals cross the slices. That makes the straps' pitch and the vias' cut pitch the first suspects for the upper markers, and the 4,053 overflowing gcells of M2, M4 and M6 the likely source of the lower ones; neither is shown yet. The next detailed route waits for a global route without overflow and with timing nearly met.
+
+R23: the estimate set to R22's layer mix (trial, dropped)
+---------------------------------------------------------
+
+R23 ran the same flow with the top's wire estimate set to the mix that R22's global routes gave the nets over 100 um (`TOP_WIRE_RC` of 2.55e-2 kOhm and 0.169 fF per um, from scripts/guide_layers.py), so that the repairs before routing would see the wires as the router lays them. It made everything worse:
+
+::
+
+  cells after placement   31,343 (R22: 27,910), 9.8% SLVT
+  after the tree          setup +1.38 ps, hold +9.35 ps
+  global route            6,966 gcells over capacity after ten passes and ten more
+                          with the clock nets' non-default rule dropped (R22: 4,053)
+  repair on the estimate  1,021 slew violations, 2,012 buffers
+  registers_ss 7262 min 743.9 mean 811.7 max 894.3 ps
+  worst slack max -376.54
+  tns max -79504.40
+  worst slack min -34.48
+
+The broadcast pins of `u_slice_6` and `u_slice_4` are again the worst endpoints (138 of the 200 listed). The 3,433 more cells after placement and the 2,012 buffers after the global route (R22: 25) crowd the same channel and strip, and the longer detours cost more than the repairs won. So the estimate is not the cause on its own: the wiring has no room where the north row's outputs and the trunks meet the middle channel, and the next change is to the floorplan's use of that channel, judged on the global route. The flow keeps the M4 to M7 mean. The run used the flow of commit b3330d9 with only `TOP_WIRE_RC` changed.
