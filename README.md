@@ -87,7 +87,7 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 
 ## Open items
 
-- The top is not routed. R19 found why R17's global route overflowed: the placer had filled the channels between the south-row slices, and the global router closes its highest layer over a macro whose obstructions reach the layer below, so M7 had no capacity over any slice. The channels now hold no rows, and the top's global route runs up to M8 with M8 closed to signals (runs/r10_top_r19.rst). R22 (runs/r12_top_r22.rst) found that no repair had touched the nets from the top to the slices, because the slice's model gives its pins no slew limit; the top's flow now holds every pin to the kit's 320 ps, which took setup on the global routes from -510 ps (R21) to -279 ps. What remains is the estimate: the repairs judge wires with the mean of M4 to M7 (16.0 ohm per um), while R22's global routes put nets over 100 um on a mix that averages 25.5 ohm per um, with 14% on M2 and 23% on M3. Repairing timing on the global routes themselves did not finish its first pass in 26 minutes, and an estimate set to R22's layer mix (R23) added about 5,400 cells and made overflow and timing worse (-376 ps), so the wiring lacks room rather than the repairs lack sight. Ten overflow passes leave 4,053 gcells over capacity, at the middle channel under `u_slice_3` and `u_slice_5`, where the repair's buffers for the north row's outputs stand in the channel's rows and their nets jog along it beside the north trunk. The detailed route, started anyway to see its behaviour, left 48,283 violations after its first 40-minute pass, two fifths of them on M6, V6 and M7, where the top's M7 straps are the first suspect; it was stopped. So the top has no GDS and no sign-off run, and `make signoff` stops at the top's detailed route.
+- The top is not routed. R19 found why R17's global route overflowed: the placer had filled the channels between the south-row slices, and the global router closes its highest layer over a macro whose obstructions reach the layer below, so M7 had no capacity over any slice. The channels now hold no rows, and the top's global route runs up to M8 with M8 closed to signals (runs/r10_top_r19.rst). R22 (runs/r12_top_r22.rst) found that no repair had touched the nets from the top to the slices, because the slice's model gives its pins no slew limit; the top's flow now holds every pin to the kit's 320 ps, which took setup on the global routes from -510 ps (R21) to -279 ps. What remains is the estimate: the repairs judge wires with the mean of M4 to M7 (16.0 ohm per um), while R22's global routes put nets over 100 um on a mix that averages 25.5 ohm per um, with 14% on M2 and 23% on M3. Repairing timing on the global routes themselves did not finish its first pass in 26 minutes, and an estimate set to R22's layer mix (R23) added about 5,400 cells and made overflow and timing worse (-376 ps), so the wiring lacks room rather than the repairs lack sight. Ten overflow passes leave 4,053 gcells over capacity, at the middle channel under `u_slice_3` and `u_slice_5`, where the repair's buffers for the north row's outputs stand in the channel's rows and their nets jog along it beside the north trunk. The detailed route, started anyway to see its behaviour, left 48,283 violations after its first 40-minute pass, two fifths of them on M6, V6 and M7, where the top's M7 straps are the first suspect; it was stopped. So the top has no GDS and no sign-off run, and `make signoff` cannot pass the top's detailed route until it converges.
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 741 and 826 ps at SS against 550 after the tree (R20), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps.
 - Flat timing (scripts/flat_timing.sh) runs and fails as it should on stand-in data, but has not run on extracted parasitics, since the top is not routed.
