@@ -230,6 +230,11 @@ TOP_GRT_ADJUST := M2 0.2 M3 0.15 M4-M6 0.15 M7 0 M8 1.0
 # 2,300 ps of slew on the trial global routes (R22 trials).
 TOP_MAX_SLEW := 320
 
+# The top's detailed route stops after this many passes, so that a first
+# layout reaches fill, GDS and sign-off even where markers remain; each pass
+# of R22 took 40 minutes while it had tens of thousands of markers.
+TOP_ROUTE_PASSES := 12
+
 .PHONY: floorplan-top pdn-top place-top
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
@@ -247,12 +252,16 @@ $(TOP)/3_pdn.sum: flow/pdn_top.tcl $(TOP)/2_floorplan.odb FORCE
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.sum
 	$(call run,3_pdn,env OUT=$(TOP) $(OPENROAD) flow/pdn_top.tcl)
 
-$(TOP)/4_place.sum: flow/place.tcl flow/common.tcl flow/scan_stitch.tcl constraints/jarrah_corr.func.sdc $(TOP)/3_pdn.odb \
+$(TOP)/4_place.sum: flow/place.tcl flow/common.tcl flow/scan_stitch.tcl flow/relay_buffers.tcl constraints/jarrah_corr.func.sdc $(TOP)/3_pdn.odb \
   $(VIEWS_EARLY)/corr_slice_slow.lib FORCE
 	$(checksum)
 
+# The top places at a density of 0.40. At 0.60 the result path's collection
+# and output registers packed into the strip next to the result pins, where a
+# trial route with the relay buffers overflowed 10,691 times; at 0.40 it
+# overflowed 2,524 times (runs/r13_top_channel.rst).
 $(TOP)/4_place.odb: $(TOP)/4_place.sum
-	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.60 SNAP_TO_ROWS=1 SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
+	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.40 SNAP_TO_ROWS=1 ALIGN_BLOCK_BUFFERS=1 RELAY_BLOCK_OUTPUTS=1 SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
 	  EXTRA_LIBS=$(VIEWS_EARLY)/corr_slice_slow.lib SCAN_CHAINS="{core_clk 16 3} {cfg_clk 19 1}" SCAN_EDGE=west ROUTABILITY=0 \
 	  SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" \
 	  $(OPENROAD) flow/place.tcl)
@@ -268,7 +277,7 @@ final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
 TOP_VIEWS := $(VIEWS_EARLY)/corr_slice_slow.lib $(VIEWS_EARLY)/corr_slice_fast.lib $(VIEWS_EARLY)/corr_slice_slow.clock
-TOP_ENV := OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 SNAP_TO_ROWS=1 SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
+TOP_ENV := OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 SNAP_TO_ROWS=1 ALIGN_BLOCK_BUFFERS=1 SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
   EXTRA_LIBS_SS=$(VIEWS_EARLY)/corr_slice_slow.lib EXTRA_LIBS_FF=$(VIEWS_EARLY)/corr_slice_fast.lib
 
 $(TOP)/5_cts.sum: flow/cts.tcl flow/common.tcl flow/scan_restitch.tcl flow/clock_plan_top.tcl constraints/jarrah_corr.func.sdc $(TOP)/4_place.odb \
@@ -296,7 +305,7 @@ $(TOP)/5_2_route.sum: flow/detail_route.tcl $(TOP)/5_1_grt.odb FORCE
 	$(checksum)
 
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
-	$(call run,5_2_route,env $(TOP_ENV) THREADS=14 $(OPENROAD) flow/detail_route.tcl)
+	$(call run,5_2_route,env $(TOP_ENV) THREADS=14 END_ITER=$(TOP_ROUTE_PASSES) $(OPENROAD) flow/detail_route.tcl)
 	@cat $(TOP)/reports/5_route_summary.txt
 
 $(TOP)/5_3_eco.sum: flow/eco.tcl flow/common.tcl constraints/jarrah_corr.func.sdc $(TOP)/5_2_route.odb \

@@ -87,7 +87,7 @@ The two left-feature macros stand stacked in the middle, flush with the north ed
 
 The arrangement follows the data. Both build streams enter at the south edge and travel north once, to the MAC array, which reads 128 bits a cycle from both left-feature macros at one address. Finished dot products flow outward through the scaler and pooler into whichever column holds the buffer being built. A lookup reads four banks of one column, and the aligner sits where the read data of both columns meet. The 576-bit result, the widest bus in the slice, is formed in the south band just above its pins and never crosses the slice. Because every bank faces the centre, no bank connection has to go around the other column.
 
-Global placement in the slice aims at a cell density of 0.50. At 0.60 (run R13) it packed the cells between the west bank column and the left-feature pair and left the north-east quarter nearly empty, and nine in ten of the router's markers after its second pass lay in that strip. The top keeps 0.60, since its cells fill only part of its strip and notch.
+Global placement in the slice aims at a cell density of 0.50. At 0.60 (run R13) it packed the cells between the west bank column and the left-feature pair and left the north-east quarter nearly empty, and nine in ten of the router's markers after its second pass lay in that strip. The top first kept 0.60, since its cells fill only part of its strip and notch; there the result path's collection and output registers packed into the strip next to the result pins and overflowed the global route, and at 0.40 they spread over the strip (runs R24 to R29).
 
 Slice pins
 ----------

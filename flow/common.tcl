@@ -66,7 +66,61 @@ proc legalize {} {
   if {[info exists ::env(SNAP_TO_ROWS)]} {
     snap_to_rows
   }
+  if {[info exists ::env(ALIGN_BLOCK_BUFFERS)]} {
+    align_block_buffers
+  }
   detailed_placement
+}
+
+# Buffers on the outputs of hardened blocks
+# The repairs place a buffer along the net's estimated route, which knows
+# nothing of the slices in its way. In R22 the buffers on the north row's
+# outputs stood up to 50 um from their pins along the middle channel, and their
+# nets made the 52 um jog towards the strip inside the 12 um channel: all of
+# R22's overflow lay around those clusters. With ALIGN_BLOCK_BUFFERS set, a
+# block output whose only load is a buffer gets that buffer moved to the row
+# just beyond the pin, straight across the block's edge, so that its net leaves
+# the channel at once on M7 and makes its jog in the strip.
+proc align_block_buffers {} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 2.0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend loads $other
+        }
+      }
+      if {[llength $loads] != 1} continue
+      set buffer [[lindex $loads 0] getInst]
+      set master [$buffer getMaster]
+      if {[$buffer isFixed] || ![regexp {^(BUFx|HB)} [$master getName]]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} continue
+      set width [$master getWidth]
+      set height [$master getHeight]
+      # The edge nearest the pin decides the side
+      set sides [list \
+        [expr {$pin_y - [$box yMin]}] [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $height}]] \
+        [expr {[$box yMax] - $pin_y}] [list [expr {$pin_x - $width / 2}] [$box yMax]] \
+        [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $width}] [expr {$pin_y - $height / 2}]] \
+        [expr {[$box xMax] - $pin_x}] [list [$box xMax] [expr {$pin_y - $height / 2}]]]
+      set target [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+      lassign $target to_x to_y
+      lassign [$buffer getLocation] x y
+      if {abs($x - $to_x) + abs($y - $to_y) <= $reach} continue
+      $buffer setLocation $to_x $to_y
+      incr moved
+    }
+  }
+  utl::report "moved $moved buffers to their block pins"
 }
 
 proc snap_to_rows {} {

@@ -1,5 +1,6 @@
 # Detailed routing
-# Environment: OUT, TOP_LAYER, THREADS (default 8)
+# Environment: OUT, TOP_LAYER, THREADS (default 8), END_ITER (the last pass;
+# the router's own default of 64 when unset)
 set out $::env(OUT)
 source build/kit/kit.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
@@ -11,7 +12,8 @@ if {![grt::have_routes]} {
 
 file mkdir $out/reports
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-detailed_route -output_drc $out/reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+set passes [expr {[info exists ::env(END_ITER)] ? [list -droute_end_iter $::env(END_ITER)] : {}}]
+detailed_route -output_drc $out/reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$passes
 
 # The kit's LEF has no antenna rules, so this reports the nets it checked
 check_antennas -report_file $out/reports/5_route_antennas.txt

@@ -23,7 +23,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to the M7 straps get V6 cuts at the deck's 45 nm
+# spacing, as over the slices; pdngen's own array leaves 34 nm, which the
+# technology LEF allows and the sign-off deck does not.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 
 # The kit's deck wants more space between V8 cuts than pdngen leaves

@@ -1,7 +1,8 @@
 # Global and detailed placement with a first timing repair at the SS corner
 # Environment: OUT, SDC, TOP_LAYER, PLACE_DENSITY, SCAN_CHAINS, SCAN_EDGE, and at the top EXTRA_LIBS
 # (the slice's model) and SCAN_LAST (flops on the early clock branch); MAX_SLEW
-# (flow_slew_limit) and THREADS (default 8)
+# (flow_slew_limit), THREADS (default 8), RELAY_BLOCK_OUTPUTS and, through
+# legalize, SNAP_TO_ROWS and ALIGN_BLOCK_BUFFERS
 set out $::env(OUT)
 source build/kit/kit.tcl
 source flow/common.tcl
@@ -74,6 +75,12 @@ source flow/scan_stitch.tcl
 write_db $out/4_1_global.odb
 
 check_endpoints 0
+
+# Relay buffers on the outputs of blocks that face another row (flow/relay_buffers.tcl)
+if {[info exists ::env(RELAY_BLOCK_OUTPUTS)]} {
+  source flow/relay_buffers.tcl
+  relay_block_outputs BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+}
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

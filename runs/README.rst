@@ -270,3 +270,69 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - not run
      - 184,329 um2, 76%
      - `r12_top_r22.rst`
+   * - R24
+     - b3330d9 database, buffers at the block pins (trial)
+     - jarrah_corr
+     - global route, two passes
+     - -138.1 (global routes, ideal clocks)
+     - -3,355
+     - not judged
+     - 6,961 after two passes
+     - not run
+     - not measured
+     - `r13_top_channel.rst`
+   * - R25
+     - b3330d9 database, relay buffers straight below the pins (trial)
+     - jarrah_corr
+     - global route, two passes
+     - -120.2 (global routes, ideal clocks)
+     - -3,322
+     - not judged
+     - 19,214 after two passes
+     - not run
+     - not measured
+     - `r13_top_channel.rst`
+   * - R26
+     - b3330d9 database, relay buffers spread over the slice's width (trial)
+     - jarrah_corr
+     - global route, two passes
+     - -144.8 (global routes, ideal clocks)
+     - -2,961
+     - not judged
+     - 7,314 after two passes
+     - not run
+     - not measured
+     - `r13_top_channel.rst`
+   * - R27
+     - the relay buffers' commit's placement at density 0.60 (trial)
+     - jarrah_corr
+     - global route, two passes
+     - -112.7 (global routes, ideal clocks)
+     - -2,090
+     - not judged
+     - 10,691 after two passes
+     - not run
+     - not measured
+     - `r13_top_channel.rst`
+   * - R28
+     - the relay buffers' commit's placement (trial)
+     - jarrah_corr
+     - global route, two passes
+     - -348.3 (global routes, ideal clocks)
+     - -12,938
+     - not judged
+     - 2,524 after two passes
+     - not run
+     - not measured
+     - `r13_top_channel.rst`
+   * - R29
+     - the relay buffers' commit's placement without relay buffers (trial)
+     - jarrah_corr
+     - global route, two passes
+     - -202.8 (global routes, ideal clocks)
+     - -8,056
+     - not judged
+     - 8,375 after two passes
+     - not run
+     - not measured
+     - `r13_top_channel.rst`

@@ -1,0 +1,123 @@
+# Relay buffers on the outputs of hardened blocks that face another row of blocks
+# Environment: none. Sourced by place.tcl at the top, after global placement.
+#
+# The north row's pins face the middle channel, and its outputs end at the
+# column registers in the south strip, 52 um further east (the north row is
+# shifted west against the south row). A net from the pin to its loads can make
+# that jog in the 12 um channel, beside the north trunk that runs along it, or
+# in the 45 um strip. In R22 the global router made it in the channel for so
+# many nets that all of the top's overflow lay there, and moving the repair's
+# buffers to the pins did not change that in a trial route. Each such output
+# therefore gets two buffers: one on the row just beyond its pin, and one on
+# the strip's top row. The slice's 576 result pins stand in two groups of 15
+# and 26 um, up to 24 pins a micron, while M7 offers about 13 tracks a micron
+# between the top's straps: in a trial route with the second buffer straight
+# below the first, M7 overflowed over the south row instead (R25). So the
+# second buffers are spread evenly, in pin order, over the block's width: the
+# net between the two then makes a jog of at most about 40 um, in the channel
+# or in the strip as the router finds room, and comes down over the south row
+# at about five nets a micron.
+# Scan outputs are left alone, since the chains are stitched again after the
+# clock tree.
+
+proc relay_facing_row {inst reach} {
+  # The blocks within reach across the block's south edge that overlap it in x
+  set box [$inst getBBox]
+  set facing {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+    set obox [$other getBBox]
+    if {[$obox yMax] > [$box yMin] || [$box yMin] - [$obox yMax] > $reach} continue
+    if {[$obox xMax] <= [$box xMin] || [$obox xMin] >= [$box xMax]} continue
+    lappend facing $other
+  }
+  return $facing
+}
+
+proc relay_insert {block name master driver_iterm x y} {
+  # A buffer between driver_iterm and the rest of its net, at (x, y)
+  set net [$driver_iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set input_net [odb::dbNet_create $block ${name}_in]
+  $driver_iterm disconnect
+  $driver_iterm connect $input_net
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc relay_block_outputs {near_master far_master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set near [$db findMaster $near_master]
+  set far [$db findMaster $far_master]
+  if {$near eq "NULL" || $far eq "NULL"} {
+    error "relay buffers: no master $near_master or $far_master"
+  }
+  set count 0
+  set relays {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set facing [relay_facing_row $inst [ord::microns_to_dbu 20.0]]
+    if {$facing eq {}} continue
+    set far_y {}
+    foreach other $facing {
+      set bottom [[$other getBBox] yMin]
+      if {$far_y eq {} || $bottom < $far_y} {
+        set far_y $bottom
+      }
+    }
+    set near_y [expr {[[$inst getBBox] yMin] - [$near getHeight]}]
+    set far_y [expr {$far_y - [$far getHeight]}]
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [string match scan_* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        error "relay buffers: no position for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend outputs [list $pin_x $iterm]
+    }
+    set box [$inst getBBox]
+    set slot [expr {double([$box getDX]) / max([llength $outputs], 1)}]
+    set index 0
+    foreach entry [lsort -integer -index 0 $outputs] {
+      lassign $entry pin_x iterm
+      set net [$iterm getNet]
+      set far_x [expr {int([$box xMin] + ($index + 0.5) * $slot) - [$far getWidth] / 2}]
+      incr index
+      set name relay_[$inst getName]_[incr count]
+      # A buffer that already stands alone on the output serves as the first
+      set loads [$net getITerms]
+      set first {}
+      if {[llength $loads] == 2 && [llength [$net getBTerms]] == 0} {
+        foreach load $loads {
+          set load_inst [$load getInst]
+          if {$load_inst ne $inst && [string match BUFx* [[$load_inst getMaster] getName]]} {
+            set first $load_inst
+            $first setLocation [expr {$pin_x - [[$first getMaster] getWidth] / 2}] \
+              [expr {[[$inst getBBox] yMin] - [[$first getMaster] getHeight]}]
+          }
+        }
+      }
+      if {$first eq {}} {
+        set first [relay_insert $block ${name}_near $near $iterm \
+          [expr {$pin_x - [$near getWidth] / 2}] $near_y]
+      }
+      set second [relay_insert $block ${name}_far $far [$first findITerm Y] $far_x $far_y]
+      lappend relays $first $second
+    }
+  }
+  # The nets into both buffers are kept from the repairs, which would otherwise
+  # buffer them along their estimate or take the relays out again. The
+  # buffers themselves may still be resized.
+  foreach buffer $relays {
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
+  }
+  utl::report "relay buffers: $count block outputs relayed"
+  return $count
+}
