@@ -231,9 +231,9 @@ TOP_GRT_ADJUST := M2 0.2 M3 0.15 M4-M6 0.15 M7 0 M8 1.0
 TOP_MAX_SLEW := 320
 
 # The top's detailed route stops after this many passes, so that a first
-# layout reaches fill, GDS and sign-off even where markers remain; each pass
-# of R22 took 40 minutes while it had tens of thousands of markers.
-TOP_ROUTE_PASSES := 12
+# layout reaches fill, GDS and sign-off even where markers remain. The first
+# pass took 40 minutes in R22 (48,283 markers) and about 32 in R30.
+TOP_ROUTE_PASSES := 3
 
 .PHONY: floorplan-top pdn-top place-top
 floorplan-top: $(TOP)/2_floorplan.odb

@@ -304,7 +304,7 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - not measured
      - `r13_top_channel.rst`
    * - R27
-     - the relay buffers' commit's placement at density 0.60 (trial)
+     - 5416019, placed again at density 0.60 (trial)
      - jarrah_corr
      - global route, two passes
      - -112.7 (global routes, ideal clocks)
@@ -315,7 +315,7 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - not measured
      - `r13_top_channel.rst`
    * - R28
-     - the relay buffers' commit's placement (trial)
+     - 5416019, placed again (trial)
      - jarrah_corr
      - global route, two passes
      - -348.3 (global routes, ideal clocks)
@@ -326,7 +326,7 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - not measured
      - `r13_top_channel.rst`
    * - R29
-     - the relay buffers' commit's placement without relay buffers (trial)
+     - 5416019, placed again without relay buffers (trial)
      - jarrah_corr
      - global route, two passes
      - -202.8 (global routes, ideal clocks)
