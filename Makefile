@@ -230,9 +230,10 @@ TOP_GRT_ADJUST := M2 0.2 M3 0.15 M4-M6 0.15 M7 0 M8 1.0
 # 2,300 ps of slew on the trial global routes (R22 trials).
 TOP_MAX_SLEW := 320
 
-# The top's detailed route stops after this many passes, so that a first
-# layout reaches fill, GDS and sign-off even where markers remain. The first
-# pass took 40 minutes in R22 (48,283 markers) and about 32 in R30.
+# The top's detailed route stops after its pass number TOP_ROUTE_PASSES,
+# counted from 0 (four passes), so that a first layout reaches fill, GDS and
+# sign-off even where markers remain. The first pass took 40 minutes in R22
+# (48,283 markers) and 35 in R30.
 TOP_ROUTE_PASSES := 3
 
 .PHONY: floorplan-top pdn-top place-top

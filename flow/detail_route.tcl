@@ -1,6 +1,6 @@
 # Detailed routing
-# Environment: OUT, TOP_LAYER, THREADS (default 8), END_ITER (the last pass;
-# the router's own default of 64 when unset)
+# Environment: OUT, TOP_LAYER, THREADS (default 8), END_ITER (the number of
+# the last pass, counted from 0; the router's own default when unset)
 set out $::env(OUT)
 source build/kit/kit.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]

@@ -83,6 +83,6 @@ What the flow does now
 - `align_block_buffers` in legalization moves a buffer that stands alone on a block output back to its pin, so the relays' first buffers stay there.
 - The top places at a density of 0.40.
 - The top's M2-to-M7 via stacks get V6 cuts at 80 nm pitch. pdngen's own arrays leave 34 nm between cuts, which the technology LEF allows and the sign-off deck's 45 nm rule does not; the slice grid's M6-to-M7 vias already had the wider pitch.
-- The top's detailed route stops after three passes (TOP_ROUTE_PASSES), so that a first layout reaches fill, GDS and sign-off with whatever markers remain.
+- The top's detailed route stops after four passes (TOP_ROUTE_PASSES = 3, the number of the last pass), so that a first layout reaches fill, GDS and sign-off with whatever markers remain.
 
 The full run with these changes is R30.
