@@ -9,7 +9,7 @@
 set block [ord::get_db_block]
 
 # A chain must not end on a reset synchronizer's first stage
-set scan_not_last {u_*_reset.stage[[]0[]]_reg}
+set scan_not_last {u_*_reset.stage\[0\]_reg}
 
 # Every pattern for the chains' ends must name some flop
 foreach pattern $scan_last {

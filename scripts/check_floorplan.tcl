@@ -370,7 +370,7 @@ if {$design eq "jarrah_corr"} {
 # are within 10% of each other, each chain is clocked from one clock port, and
 # none ends on a reset synchronizer's first stage.
 array set chain_ports {corr_slice {0 1} jarrah_corr {16 17 18 19}}
-set not_last {u_*_reset.stage[[]0[]]_reg}
+set not_last {u_*_reset.stage\[0\]_reg}
 
 set plain {}
 set scan_flops {}
