@@ -343,11 +343,15 @@ check-floorplan-top: $(TOP)/4_place.odb
 images: $(SLICE)/4_place.png $(TOP)/4_place.png
 images-final: $(SLICE)/6_final.png $(TOP)/6_final.png
 
+# At 800 pixels across the top's 540 um no cell is drawn
+IMAGE_WIDTH := 800
+$(TOP)/4_place.png $(TOP)/6_final.png: IMAGE_WIDTH := 2000
+
 %/4_place.png: %/4_place.odb flow/image.tcl
-	ODB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl > $(@D)/logs/image.log 2>&1
+	ODB=$< IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl > $(@D)/logs/image.log 2>&1
 
 %/6_final.png: %/6_final.odb flow/image.tcl
-	ODB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl > $(@D)/logs/image.log 2>&1
+	ODB=$< IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl > $(@D)/logs/image.log 2>&1
 
 # Project checks
 .PHONY: ci signoff flat-timing model four-state scan-flush-slice scan-flush-top slvt clock-tree

@@ -1,5 +1,5 @@
 # Layout picture of a placed or routed database, run in openroad -gui offscreen
-# Environment: ODB, IMAGE
+# Environment: ODB, IMAGE, IMAGE_WIDTH in pixels (default 800)
 read_db $::env(ODB)
 
 # Cells and macros only: the supply grid would cover everything else
@@ -14,4 +14,4 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 set die [[ord::get_db_block] getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -width 800 $::env(IMAGE)
+  -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}] $::env(IMAGE)

@@ -336,3 +336,14 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - not run
      - not measured
      - `r13_top_channel.rst`
+   * - R30
+     - 43cfff9
+     - jarrah_corr
+     - GDS, and sign-off in three parts by group
+     - -806.6 (extracted; -558.6 on the global routes)
+     - -29,361
+     - -65.3
+     - 2,127 after ten passes
+     - 2,325 markers after four passes
+     - 183,858 um2, 75%
+     - `r14_top_r30.rst`

@@ -6,11 +6,15 @@ Jarrah-CORR builds the correlation volume of one stereo feature row and serves t
 
 The picture is the routed slice of run R16 (commit c6b4747 and the ECO stage of commit e1fdd8b) on its frozen outline of 113.238 x 196.83 um: the two bank columns at the west and east edges with their pins facing the logic, the left-feature pair in the middle of the north half, and the cells (grey) filling the rest.
 
-The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top is placed, clocked and globally routed against views of the slice's global route (R19 to R22). Its global route leaves 4,053 gcells over capacity after ten passes and setup on the global routes misses by up to 279 ps (R22), and a first detailed route left 48,283 violations after its first pass and was stopped, so the top has no GDS and no sign-off run yet.
+![jarrah_corr routed (run R30)](doc/images/jarrah_corr_final.png)
+
+The second picture is the routed top of run R30 (commit 43cfff9) on its outline of 540.756 x 450.9 um, cells only: the eight slices (blue) in two rows, the west notch with the ingress logic, the strip along the south edge with the column registers under the south row and the result path narrowing to the result pins, and the middle channel with the north row's relay buffers below its pins.
+
+The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top went from placement to GDS for the first time in R30 (commit 43cfff9): its global route leaves 2,127 gcells over capacity at the middle channel, four detailed-route passes leave 2,325 markers, and setup misses by 807 ps on the extracted parasitics. Its first sign-off runs, in three parts by group, fail on those figures and pass placement, grid, macros, parasitics, corners, power, size, equivalence, RTL and the lock (runs/r14_top_r30.rst); no full run of the top has been made yet.
 
 ## Targets
 
-Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 for the slice and R19 to R22 for the top (R22 with the flow of commit b3330d9, which the final commit keeps but for the reset pins' input delay), except where a row names another run. The slice's sign-off run of R16 (the flow of commit e1fdd8b) ends `SIGNOFF OPEN corr_slice (not signed off): 25 passed; open: mutants, clocks`, so every check passes except the two on the pending list. Its figures are in runs/signoff.csv.
+Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 for the slice and R30 for the top (the flow of commit 43cfff9; of the later commits only ab1d70a changes a stage, the scan stitch's end of chain 19, so the top's placement differs from R30's there), except where a row names another run. The slice's sign-off run of R16 (the flow of commit e1fdd8b) ends `SIGNOFF OPEN corr_slice (not signed off): 25 passed; open: mutants, clocks`, so every check passes except the two on the pending list. Its figures are in runs/signoff.csv.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -27,14 +31,14 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Slice setup and hold at SS/FF, extracted | met | +5.2 ps setup and +0.2 ps hold after the ECO stage (R16) | met (sign-off: slack 36 of 36 items) |
 | Slice detailed route | no violations | 0 markers after five passes (R16) | met |
 | Slice DRC, LVS, IR drop, routing | sign-off | DRC 3 of 3, LVS 7 of 7, routing 6 of 6, IR drop 0.44% on VDD and 0.64% on VSS against 1.0% (R16 sign-off run) | met |
-| Top setup and hold | met | +4.3 ps setup and +9.1 ps hold after the tree (R22, placement estimate); -279.4 ps setup and -9.8 ps hold on the global routes (R22; R21: -510.5 and -40.3) | open |
-| Top global route | no overflow in the strip (DR-10) | 4,053 gcells over capacity after ten passes, nearly all horizontal (R22; R20: 3,256), against 153,464 after two passes in R17 | open |
-| Top detailed route | no violations | 48,283 after the first pass; stopped in the second (R22) | open |
-| SLVT share | at most 35% of cells | 5.1% slice, 11.0% top placed (R16, R22) | met |
-| Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the placed slice (R16) and the placed top (R19) | met |
-| Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16); top with all eight routed slices, 20 chains and 59,951 scan flops flushed on the clocked top of R20 | met |
+| Top setup and hold | met | -806.6 ps setup (573 of 17,114 endpoints at SS) and -65.3 ps hold in the flow on the extracted parasitics; sign-off: setup -806.6 ps at SS, hold -35.4 ps at FF in func and -117 ps at SS in shift (R30) | open |
+| Top global route | no overflow in the strip (DR-10) | 2,127 gcells over capacity after ten passes, 11 of them in the strip, the rest at the middle channel beside the north row's input pins (R30; R22: 4,053) | open |
+| Top detailed route | no violations | 2,325 markers after four passes (R30) | open |
+| SLVT share | at most 35% of cells | 5.1% slice (R16), 14.1% top routed (R30) | met |
+| Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the routed slice (R16); on the routed top of R30 12 of 13 items pass, and chain 19 ends on a reset synchronizer's first stage, which commit ab1d70a mends in the flow | open for the top |
+| Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16); top with all eight routed slices, 20 chains and 59,951 scan flops flushed on the routed top of R30 | met |
 | Four-state reset | no unknown control output | none unknown | met |
-| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 98 ps and 343 ps at SS on the routed slice (R16); top registers 738 to 821 ps at SS after the tree (R22) | open, in signoff/pending |
+| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 98 ps and 343 ps at SS on the routed slice (R16); top registers 693 to 816 ps at SS on the routed top (R30) | open, in signoff/pending |
 
 ## Repository
 
@@ -87,9 +91,11 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 
 ## Open items
 
-- The top is not routed. R19 found why R17's global route overflowed: the placer had filled the channels between the south-row slices, and the global router closes its highest layer over a macro whose obstructions reach the layer below, so M7 had no capacity over any slice. The channels now hold no rows, and the top's global route runs up to M8 with M8 closed to signals (runs/r10_top_r19.rst). R22 (runs/r12_top_r22.rst) found that no repair had touched the nets from the top to the slices, because the slice's model gives its pins no slew limit; the top's flow now holds every pin to the kit's 320 ps, which took setup on the global routes from -510 ps (R21) to -279 ps. What remains is the estimate: the repairs judge wires with the mean of M4 to M7 (16.0 ohm per um), while R22's global routes put nets over 100 um on a mix that averages 25.5 ohm per um, with 14% on M2 and 23% on M3. Repairing timing on the global routes themselves did not finish its first pass in 26 minutes, and an estimate set to R22's layer mix (R23) added about 5,400 cells and made overflow and timing worse (-376 ps), so the wiring lacks room rather than the repairs lack sight. Ten overflow passes leave 4,053 gcells over capacity, at the middle channel under `u_slice_3` and `u_slice_5`, where the repair's buffers for the north row's outputs stand in the channel's rows and their nets jog along it beside the north trunk. The detailed route, started anyway to see its behaviour, left 48,283 violations after its first 40-minute pass, two fifths of them on M6, V6 and M7, where the top's M7 straps are the first suspect; it was stopped. So the top has no GDS and no sign-off run, and `make signoff` cannot pass the top's detailed route until it converges.
+- The top is routed but not closed (R30, runs/r14_top_r30.rst). R22's overflow came from the slice's result pins, which stand in two groups of up to 24 pins a micron against about 13 M7 tracks a micron over the south row, so the north row's outputs spread sideways in the 12 um middle channel. Each north-row output now gets a relay buffer at its pin and a second one on the strip's top row, spread over the slice's width, and the top places at a density of 0.40 (runs/r13_top_channel.rst). R30's global route leaves 2,127 gcells over capacity, at the middle channel where the north trunk climbs into the slices' input pins, and four detailed-route passes leave 2,325 markers. Setup misses by 807 ps on the extracted parasitics and 3,550 pins break the 320 ps slew limit: the nets between the relays are kept from repair and detoured round the channel's overflow, and the first relays are the placer's BUFx3. The next run sizes the first relay for its wire and opens those nets to repair on the global routes; the slice's result pins spread over its width would remove the cause, at the cost of a new slice.
+- The top's first sign-off runs (R30, by group, commit 43cfff9's configuration) pass lock, size, equivalence, RTL, placement, grid, macros, parasitics, corners, power, IR drop (static, within 2%), SDC, constrained and exceptions, and fail slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins), crossings (chain 19 ended on a reset synchronizer's first stage, mended in the flow by commit ab1d70a) and structure (mended in the configuration by commit 7758150, which passes it on R30's layout). All are in signoff/pending. A full run of the top, with the bench, coverage, mutants and gatesim in it, has not been made.
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
-- The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 741 and 826 ps at SS against 550 after the tree (R20), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps.
-- Flat timing (scripts/flat_timing.sh) runs and fails as it should on stand-in data, but has not run on extracted parasitics, since the top is not routed.
-- The scan flush passes on the routed slice of R16 (2 chains of 3,289 flops) and on the clocked top of R20 with the eight routed slices (20 chains, 59,951 flops). The top's flush has to run again on its routed netlist.
+- The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 693 and 816 ps at SS against 550 on the routed top (R30), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps.
+- FLAT_TIMING_LINE
+- The scan flush passes on the routed slice of R16 (2 chains of 3,289 flops) and on the routed top of R30 with the eight routed slices (20 chains, 59,951 flops).
+- The project's clock-tree script stops on the routed top of R30 before it reports: in its walk of the clock tree the database no longer finds one of the clock ports. Not yet mended; the flow's own reports give the top's register arrivals (693 to 816 ps at SS).
 - Six mutants survive the top's bench (four of the 30 and two of the 20 control mutants), each explained in runs/r1_function.rst. The slice's six survivors lie in the bank controller's write queue, the broadcast's row start and the window aligner's valid, where the top never drives them (R18).
