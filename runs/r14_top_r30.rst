@@ -145,4 +145,31 @@ What followed:
 
 Project checks on R30's final database: the SLVT share is 14.1% (4,890 of 34,744 cells); the scan flush passes with all eight routed slices (20 chains, 59,951 scan flops); the floorplan check passes 12 of 13 items and fails the chain end above; the clock-tree script stops before it reports (a clock port that the database no longer finds in its walk of the tree).
 
-Still running when this part was written: the routing check, the deck checks (drc, lvs) and flat timing over the top and the eight slices.
+Later results of the same runs:
+
+::
+
+  --only layout,timing
+  FAIL  routing      4 of 37 items passed, 1534 s
+        (the detailed route's markers, by rule and layer: shorts, cut spacing, end-of-line keep-out and spacing on M2 to M7; 0 of 39760 signal nets open)
+
+  --only decks
+  FAIL  lvs          6 of 7 items passed, 1188 s
+        fail shorts: 65 shorts: VDD to VSS to _00515_ to _00742_, lookup_res_data[178] to net12633, lookup_res_data[185] to lookup_res_data[86] ...
+        note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+The DRC deck had not finished when these results were committed.
+
+Flat timing (scripts/flat_timing.sh, on the parasitics of the layout and timing part and of R16's slice run) ran all six sessions in 1,247 s, three at a time, at 4.9 GB each:
+
+::
+
+  mode   corner  role      setup (ps)        TNS (ps)   ends   hold (ps)        TNS (ps)   ends
+  func   SS      slow        -802.457      -67780.697   1031       7.630           0.000      0
+  func   TT      typical     -668.108       -9986.022    115     -20.440         -48.327     13
+  func   FF      fast        -576.954       -5398.621     72     -35.445        -741.168    100
+  shift  SS      slow        1495.478           0.000      0    -110.216        -282.167      4
+  shift  TT      typical     1598.431           0.000      0     -79.911        -247.647     17
+  shift  FF      fast        1656.099           0.000      0     -66.296        -906.363    104
+
+Flat setup at SS is within 4 ps of sign-off's -806.6 ps on the slice's timing model.
