@@ -10,7 +10,7 @@ The picture is the routed slice of run R16 (commit c6b4747 and the ECO stage of 
 
 The second picture is the routed top of run R30 (commit 43cfff9) on its outline of 540.756 x 450.9 um, cells only: the eight slices (blue) in two rows, the west notch with the ingress logic, the strip along the south edge with the column registers under the south row and the result path narrowing to the result pins, and the middle channel with the north row's relay buffers below its pins.
 
-The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top went from placement to GDS for the first time in R30 (commit 43cfff9): its global route leaves 2,127 gcells over capacity at the middle channel, four detailed-route passes leave 2,325 markers, and setup misses by 807 ps on the extracted parasitics. Its first sign-off runs, in three parts by group, fail on those figures and pass placement, grid, macros, parasitics, corners, power, size, equivalence, RTL and the lock (runs/r14_top_r30.rst); no full run of the top has been made yet.
+The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top went from placement to GDS for the first time in R30 (commit 43cfff9): its global route leaves 2,127 gcells over capacity at the middle channel, four detailed-route passes leave 2,325 markers, and setup misses by 807 ps on the extracted parasitics. Its first sign-off runs, in three parts by group, fail routing, LVS, slack, electrical, clocks and crossings on those figures, and pass the lock, size, equivalence, RTL, placement, grid, macros, parasitics, corners, power, IR drop, SDC, constrained and exceptions (runs/r14_top_r30.rst); no full run of the top has been made yet.
 
 ## Targets
 
