@@ -92,7 +92,7 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 ## Open items
 
 - The top is routed but not closed (R30, runs/r14_top_r30.rst). R22's overflow came from the slice's result pins, which stand in two groups of up to 24 pins a micron against about 13 M7 tracks a micron over the south row, so the north row's outputs spread sideways in the 12 um middle channel. Each north-row output now gets a relay buffer at its pin and a second one on the strip's top row, spread over the slice's width, and the top places at a density of 0.40 (runs/r13_top_channel.rst). R30's global route leaves 2,127 gcells over capacity, at the middle channel where the north trunk climbs into the slices' input pins, and four detailed-route passes leave 2,325 markers. Setup misses by 807 ps on the extracted parasitics and 3,550 pins break the 320 ps slew limit: the nets between the relays are kept from repair and detoured round the channel's overflow, and the first relays are the placer's BUFx3. The next run sizes the first relay for its wire and opens those nets to repair on the global routes; the slice's result pins spread over its width would remove the cause, at the cost of a new slice.
-- The top's first sign-off runs (R30, by group, commit 43cfff9's configuration) pass lock, size, equivalence, RTL, placement, grid, macros, parasitics, corners, power, IR drop (static, within 2%), SDC, constrained and exceptions, and fail routing (the 2,325 markers), LVS (65 shorts at those markers, among them VDD to VSS), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins), crossings (chain 19 ended on a reset synchronizer's first stage, mended in the flow by commit ab1d70a) and structure (mended in the configuration by commit 7758150, which passes it on R30's layout). All are in signoff/pending. The DRC deck had not finished on the top's GDS when these figures were committed. A full run of the top, with the bench, coverage, mutants and gatesim in it, has not been made.
+- The top's first sign-off runs (R30, by group, commit 43cfff9's configuration) pass lock, size, equivalence, RTL, placement, grid, macros, parasitics, corners, power, IR drop (static, within 2%), SDC, constrained and exceptions, and fail routing (the 2,325 markers), LVS (65 shorts at those markers, among them VDD to VSS), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins), crossings (chain 19 ended on a reset synchronizer's first stage, mended in the flow by commit ab1d70a) and structure (mended in the configuration by commit 7758150, which passes it on R30's layout). All are in signoff/pending. The DRC deck on the top's GDS was stopped after 59 of its 506 windows (30 minutes), which held 107,748 markers, most of them via enclosure rules (V2 to V7); the slice passes the same deck, so they come from the top's wiring or grid and are read next. A full run of the top, with the bench, coverage, mutants and gatesim in it, has not been made.
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 693 and 816 ps at SS against 550 on the routed top (R30), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps.
 - Flat timing (scripts/flat_timing.sh) ran on R30's extracted parasitics over the top and all eight slices, in both modes at SS, TT and FF, and fails: func setup -802.5 ps at SS, func hold -35.4 ps at FF and shift hold -110.2 ps at SS. The causes are those of the top's own timing above.
