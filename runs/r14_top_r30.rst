@@ -158,7 +158,7 @@ Later results of the same runs:
         fail shorts: 65 shorts: VDD to VSS to _00515_ to _00742_, lookup_res_data[178] to net12633, lookup_res_data[185] to lookup_res_data[86] ...
         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
 
-The DRC deck cuts the top's GDS into 506 windows. After 30 minutes it had finished 59 of them, so a whole pass would take about four and a half hours at that pace, and it was stopped before the session's end. Those 59 windows hold 107,748 markers, most of them via enclosure rules: V5.M6.AUX.2 40,012, V2.M3.AUX.2 14,097, V6.M7.AUX.2 14,001, V4.M5.AUX.2 10,352, V7.M8.AUX.2 9,030, then M4.S.5 5,944 and LIG.S.4-5 4,404. The slice's own GDS passed the same deck in R16, so these come from the top's wiring or its grid. They are read next, window by window, before the next full run.
+The DRC deck cuts the top's GDS into 506 windows. After 30 minutes it had finished 59 of them, so a whole pass would take about four and a half hours at that pace, and it was stopped there. Those 59 windows hold 107,748 markers, most of them via enclosure rules: V5.M6.AUX.2 40,012, V2.M3.AUX.2 14,097, V6.M7.AUX.2 14,001, V4.M5.AUX.2 10,352, V7.M8.AUX.2 9,030, then M4.S.5 5,944 and LIG.S.4-5 4,404. The slice's own GDS passed the same deck in R16, so these come from the top's wiring or its grid. They are read next, window by window, before the next full run.
 
 Flat timing (scripts/flat_timing.sh, on the parasitics of the layout and timing part and of R16's slice run) ran all six sessions in 1,247 s, three at a time, at 4.9 GB each:
 
