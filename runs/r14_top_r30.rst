@@ -143,7 +143,7 @@ What followed:
 - slack, electrical: the relay nets, as above. Hold in the shift mode misses on the reset pins' paths to their synchronizers.
 - clocks: port registers up to 61 ps from the mean, against the 57 ps of the slice (R16); clock slew of 94 ps on five pins of the north trunk's left-feature registers.
 
-Project checks on R30's final database: the SLVT share is 14.1% (4,890 of 34,744 cells); the scan flush passes with all eight routed slices (20 chains, 59,951 scan flops); the floorplan check passes 12 of 13 items and fails the chain end above; the clock-tree script stops before it reports (a clock port that the database no longer finds in its walk of the tree).
+Project checks on R30's final database: the SLVT share is 14.1% (4,890 of 34,744 cells); the scan flush passes with all eight routed slices (20 chains, 59,951 scan flops); the floorplan check passes 12 of 13 items and fails the chain end above; the clock-tree script first stopped before it reported, because the top's SDC, which the script reads in its own scope, sets clock_ports, the name of the script's own list; with the list renamed it reports and fails: core_clk insertion 569/609/676 ps (least, mean, most) at SS, skew 107 ps at 6,669 sinks (58 ps at FF), cfg_clk 164 ps after core_clk's mean, slice registers 108 ps before the top's mean at SS and 51 ps after it at FF, clock slew up to 34.1 ps. On R16's slice it gives the figures of before (94 ps of skew at SS).
 
 Later results of the same runs:
 

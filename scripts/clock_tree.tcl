@@ -43,12 +43,14 @@ proc sink_kind {inst} {
   return register
 }
 
-# A built tree leaves nothing but buffers on the clock port's own net
-set clock_ports {}
+# A built tree leaves nothing but buffers on the clock port's own net. The
+# list has a name of its own: the top's SDC, which read_sdc runs in this
+# scope, sets clock_ports to its port objects (R30).
+set tree_ports {}
 foreach port {core_clk cfg_clk} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} continue
-  lappend clock_ports $port
+  lappend tree_ports $port
   set unbuffered 0
   foreach iterm [[$bterm getNet] getITerms] {
     if {[sink_kind [$iterm getInst]] ne "buffer"} {
@@ -89,7 +91,7 @@ if {$routed} {
 set network_pins {}
 set register_pins {}
 set block_pins {}
-foreach port $clock_ports {
+foreach port $tree_ports {
   set nets [list [[$block findBTerm $port] getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -144,7 +146,7 @@ set faults {}
 set figures {}
 
 # Insertion delay and skew at the registers of each clock
-foreach port $clock_ports {
+foreach port $tree_ports {
   set balanced {}
   set branch {}
   foreach item $register_pins {

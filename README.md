@@ -97,5 +97,5 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 693 and 816 ps at SS against 550 on the routed top (R30), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps.
 - Flat timing (scripts/flat_timing.sh) ran on R30's extracted parasitics over the top and all eight slices, in both modes at SS, TT and FF, and fails: func setup -802.5 ps at SS, func hold -35.4 ps at FF and shift hold -110.2 ps at SS. The causes are those of the top's own timing above.
 - The scan flush passes on the routed slice of R16 (2 chains of 3,289 flops) and on the routed top of R30 with the eight routed slices (20 chains, 59,951 flops).
-- The project's clock-tree script stops on the routed top of R30 before it reports: in its walk of the clock tree the database no longer finds one of the clock ports. Not yet mended; the flow's own reports give the top's register arrivals (693 to 816 ps at SS).
+- The project's clock-tree script stopped on the routed top of R30, because the top's SDC, which it reads in its own scope, reuses the name of its list of clock ports; the list has its own name now. On R30 it reports core_clk insertion 569 to 676 ps at SS with 107 ps of skew at 6,669 sinks (58 ps at FF), cfg_clk 164 ps after core_clk, and the slices' registers 108 ps before the top's mean: it fails, as signoff/pending lists.
 - Six mutants survive the top's bench (four of the 30 and two of the 20 control mutants), each explained in runs/r1_function.rst. The slice's six survivors lie in the bank controller's write queue, the broadcast's row start and the window aligner's valid, where the top never drives them (R18).
