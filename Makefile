@@ -218,8 +218,13 @@ $(eval $(call view_rules,$(VIEWS_EARLY),$(SLICE)/5_1_grt.odb,,))
 $(eval $(call view_rules,$(VIEWS),$(SLICE)/6_final.odb,$(SLICE)/6_final.spef,SPEF=$(SLICE)/6_final.spef))
 
 # Top floorplan, power grid and placement
-# Mean of M4 to M7 in the kit's RC table, per um: kilohms and femtofarads
-TOP_WIRE_RC := -resistance 1.60E-02 -capacitance 1.71E-01
+# Mean of M4 to M7 in the kit's RC table, per um (kilohms and femtofarads:
+# 1.60E-02 and 1.71E-01), times 1.5. On R30's extraction, the two-pin nets of
+# the top had 1.37 times the capacitance of this mean over their half-perimeter
+# at 100 um and more, and 1.60 times at 20 to 100 um (median; 1.9 and 2.2 at
+# the 90th percentile), so the repairs on the placement estimate left the long
+# nets unbuffered and their drivers small (runs/r15_top_r31.rst).
+TOP_WIRE_RC := -resistance 2.40E-02 -capacitance 2.57E-01
 
 # Global route capacity reductions of the top, whose cells stand sparse beside
 # the slices (R19 trials), with M8 closed to signals
@@ -298,7 +303,7 @@ $(TOP)/5_1_grt.sum: flow/global_route.tcl flow/common.tcl constraints/jarrah_cor
 	$(checksum)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
-	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=placement TIMING_ESTIMATE=placement \
+	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=placement TIMING_ESTIMATE=placement HOLD_ESTIMATE=global_routing \
 	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 

@@ -91,7 +91,10 @@ proc relay_block_outputs {near_master far_master} {
       set far_x [expr {int([$box xMin] + ($index + 0.5) * $slot) - [$far getWidth] / 2}]
       incr index
       set name relay_[$inst getName]_[incr count]
-      # A buffer that already stands alone on the output serves as the first
+      # A buffer that already stands alone on the output serves as the first,
+      # at the first relay's size: the global placer's timing mode leaves a
+      # BUFx3 there, which in R30 drove the wire across the south row (51 fF
+      # at the median and up to 92 fF extracted) with up to 1.78 ns of slew.
       set loads [$net getITerms]
       set first {}
       if {[llength $loads] == 2 && [llength [$net getBTerms]] == 0} {
@@ -99,8 +102,10 @@ proc relay_block_outputs {near_master far_master} {
           set load_inst [$load getInst]
           if {$load_inst ne $inst && [string match BUFx* [[$load_inst getMaster] getName]]} {
             set first $load_inst
-            $first setLocation [expr {$pin_x - [[$first getMaster] getWidth] / 2}] \
-              [expr {[[$inst getBBox] yMin] - [[$first getMaster] getHeight]}]
+            if {[$first getMaster] ne $near} {
+              $first swapMaster $near
+            }
+            $first setLocation [expr {$pin_x - [$near getWidth] / 2}] $near_y
           }
         }
       }
