@@ -48,6 +48,20 @@ proc relay_insert {block name master driver_iterm x y} {
   return $buffer
 }
 
+proc relay_remove_buffer {block buffer} {
+  # The buffer's loads go back onto its input net, and the buffer and its
+  # output net are deleted
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
 proc relay_block_outputs {near_master far_master} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -56,6 +70,40 @@ proc relay_block_outputs {near_master far_master} {
   if {$near eq "NULL" || $far eq "NULL"} {
     error "relay buffers: no master $near_master or $far_master"
   }
+  # Buffers that the global placer's timing mode left on these outputs are
+  # taken out first. They stand along the net's old path, which in R31's
+  # first placement led from the second relay in the strip back up to the
+  # middle channel and down again (u_slice_1/result_data[420]: five stages of
+  # about 100 ps of wire each). The repairs buffer the nets again from the
+  # second relay on.
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [relay_facing_row $inst [ord::microns_to_dbu 20.0]] eq {}} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [string match scan_* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+        if {[llength $loads] != 1} break
+        set load_inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUFx|HB)} [[$load_inst getMaster] getName]]} break
+        lappend chains [$load_inst getName]
+        set net [[$load_inst findITerm Y] getNet]
+      }
+    }
+  }
+  # remove_buffers is not used here: called from this stage with a list, it
+  # took out every buffer of the design (33,016 where the list held 4,810).
+  foreach name $chains {
+    relay_remove_buffer $block [$block findInst $name]
+  }
+  utl::report "relay buffers: [llength $chains] placer buffers taken off the relayed outputs"
+
   set count 0
   set relays {}
   foreach inst [$block getInsts] {
