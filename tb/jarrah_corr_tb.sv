@@ -1779,6 +1779,11 @@ module jarrah_corr_tb;
   // Start
 
   initial begin
+    // The design's assertions are judged from the release of the resets on.
+    // Gate-level runs start the top's flops, the reset synchronizers among
+    // them, from random values, so a slice (which stands there as RTL) can
+    // see its reset high in the first cycles, before the reset has acted.
+    $assertoff(0);
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     scan_enable = 1'b0;
@@ -1802,6 +1807,7 @@ module jarrah_corr_tb;
     cfg_rise_edge = cfg_edge;
     repeat (2) @(negedge core_clk);
     core_rst_n = 1'b1;
+    $asserton(0);
     core_rise_edge = core_edge;
     core_rise_edge_first = core_edge;
     reset_windows_low.push_back(0);
