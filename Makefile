@@ -235,6 +235,13 @@ TOP_GRT_ADJUST := M2 0.2 M3 0.15 M4-M6 0.15 M7 0 M8 1.0
 # 2,300 ps of slew on the trial global routes (R22 trials).
 TOP_MAX_SLEW := 320
 
+# Hold margin of the top's repair on the placement estimate. Hold at the
+# registers came out 73 ps worse on R30's extracted parasitics than on that
+# estimate after the clock tree (+7.9 to -65.3 ps), and 72 ps worse on R31's
+# global routes (+8.2 to -64.2 ps), mostly where the slices' early clock meets
+# the strip's registers.
+TOP_HOLD_MARGIN := 70
+
 # The top's detailed route stops after its pass number TOP_ROUTE_PASSES,
 # counted from 0 (four passes), so that a first layout reaches fill, GDS and
 # sign-off even where markers remain. The first pass took 40 minutes in R22
@@ -303,7 +310,7 @@ $(TOP)/5_1_grt.sum: flow/global_route.tcl flow/common.tcl constraints/jarrah_cor
 	$(checksum)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
-	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=placement TIMING_ESTIMATE=placement HOLD_ESTIMATE=global_routing \
+	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=placement TIMING_ESTIMATE=placement HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 

@@ -1,6 +1,5 @@
 # Global routing and timing on the routed estimate
-# Environment: OUT, SDC, TOP_LAYER, HOLD_MARGIN in ps (default 10), REPAIR_ESTIMATE,
-# TIMING_ESTIMATE, HOLD_ESTIMATE, GRT_ADJUST, GRT_TOP_LAYER, GRT_ARGS, and at the top
+# Environment: OUT, SDC, TOP_LAYER, HOLD_MARGIN in ps (default 10), and at the top
 # EXTRA_LIBS_SS and EXTRA_LIBS_FF
 set out $::env(OUT)
 source build/kit/kit.tcl
@@ -76,6 +75,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/rep
 # routes found 1,171 endpoints to mend and had not finished its first pass
 # after 25 minutes (R22), so the top repairs its timing on the placement
 # estimate as well.
+# The top repairs hold on the placement estimate with a margin of its own.
+# Repaired on the global routes instead (R31), every hold buffer re-routed its
+# nets through the congested channel, and the first of 1,844 endpoints had not
+# been mended after 35 minutes.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set timing_estimate [expr {[info exists ::env(TIMING_ESTIMATE)] ? $::env(TIMING_ESTIMATE) : $estimate}]
 if {$timing_estimate eq "placement"} {
@@ -83,33 +86,12 @@ if {$timing_estimate eq "placement"} {
 }
 estimate_parasitics -$timing_estimate
 repair_timing -setup -repair_tns 100 -max_utilization 85
-# HOLD_ESTIMATE (default TIMING_ESTIMATE) chooses the parasitics of the hold
-# repair. At the top the hold repair on the placement estimate left -56.8 ps
-# on the global routes and -65.3 ps after extraction (R30), on the input and
-# slice paths into registers that the tree clocks late. Hold buffers are few
-# and stand beside their registers, so the top repairs hold on the global
-# routes, in a round of its own after the setup repair's nets are routed.
-set hold_estimate [expr {[info exists ::env(HOLD_ESTIMATE)] ? $::env(HOLD_ESTIMATE) : $timing_estimate}]
-if {$hold_estimate eq $timing_estimate} {
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-}
+repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 if {$timing_estimate ne "placement"} {
   global_route -start_incremental
 }
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_timing.rpt
-if {$hold_estimate ne $timing_estimate} {
-  if {$hold_estimate eq "placement"} {
-    global_route -start_incremental
-  }
-  estimate_parasitics -$hold_estimate
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-  if {$hold_estimate ne "placement"} {
-    global_route -start_incremental
-  }
-  legalize
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_hold.rpt
-}
 check_placement
 global_connect
 write_guides $out/5_1_grt.guide
