@@ -77,8 +77,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/rep
 # estimate as well.
 # The top repairs hold on the placement estimate with a margin of its own.
 # Repaired on the global routes instead (R31), every hold buffer re-routed its
-# nets through the congested channel, and the first of 1,844 endpoints had not
-# been mended after 35 minutes.
+# nets through the congested channel, and the repair of 1,844 endpoints showed
+# no progress in 35 minutes.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set timing_estimate [expr {[info exists ::env(TIMING_ESTIMATE)] ? $::env(TIMING_ESTIMATE) : $estimate}]
 if {$timing_estimate eq "placement"} {
