@@ -78,6 +78,22 @@ foreach bterm [$block getBTerms] {
   }
   lappend order $last {*}$tail
 
+  # A reset synchronizer's first stage stays just ahead of its second, as the
+  # stitch placed it
+  foreach flop $order {
+    set name [$flop getName]
+    if {![string match {u_*_reset.stage\[0\]_reg} [string map [list \\ ""] $name]]} continue
+    set second [$block findInst [string map [list {stage\[0\]} {stage\[1\]}] $name]]
+    if {$flop eq [lindex $order end]} {
+      error "scan restitch: chain $index ends on $name"
+    }
+    if {[lsearch -exact $order $second] < 0} {
+      error "scan restitch: the second stage of $name is not in its chain"
+    }
+    set order [lsearch -all -inline -not -exact $order $flop]
+    set order [linsert $order [lsearch -exact $order $second] $flop]
+  }
+
   # Rewire every shift input
   set previous $head
   foreach flop $order {

@@ -8,8 +8,26 @@
 # loop is then opened at the flop nearest the chain's ports.
 set block [ord::get_db_block]
 
-# A chain must not end on a reset synchronizer's first stage
-set scan_not_last {u_*_reset.stage\[0\]_reg}
+# Reset synchronizers' first stages. Given as a list of one braced element,
+# so that the pattern keeps its backslashes: as a plain string, which foreach
+# parses as a list, it lost them and matched no flop (R30, R31).
+set scan_sync_first [list {u_*_reset.stage\[0\]_reg}]
+
+# A synchronizer's first stage goes just ahead of its second, which its output
+# feeds anyway, so that it feeds that flop alone and ends no chain
+proc place_sync_first {block order patterns} {
+  foreach inst $order {
+    set name [$inst getName]
+    if {![matches_any [string map [list \\ ""] $name] $patterns]} continue
+    set second [$block findInst [string map [list {stage\[0\]} {stage\[1\]}] $name]]
+    if {$second eq "NULL" || [lsearch -exact $order $second] < 0} {
+      error "scan stitch: the second stage of $name is not in its chain"
+    }
+    set order [lsearch -all -inline -not -exact $order $inst]
+    set order [linsert $order [lsearch -exact $order $second] $inst]
+  }
+  return $order
+}
 
 # Every pattern for the chains' ends must name some flop
 foreach pattern $scan_last {
@@ -149,10 +167,7 @@ foreach domain $scan_chains {
     # balanced tree after them would need about 300 ps of hold delay.
     set order [concat $order $late]
 
-    set last [lindex $order end]
-    if {[matches_any [string map [list \\ ""] [$last getName]] $scan_not_last]} {
-      set order [lreplace $order end-1 end $last [lindex $order end-1]]
-    }
+    set order [place_sync_first $block $order $scan_sync_first]
 
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     if {$previous eq "NULL"} {
