@@ -339,11 +339,33 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
    * - R30
      - 43cfff9
      - jarrah_corr
-     - GDS, and sign-off in three parts by group
+     - GDS, sign-off in three parts by group, and a full sign-off run with the configuration of ce3e6ae (OPEN on eight groups)
      - -806.6 (extracted; -558.6 on the global routes)
      - -29,361
      - -65.3
      - 2,127 after ten passes
-     - 2,325 markers after four passes
+     - 2,325 markers after four passes; DRC deck 189 markers in 13 judged rules
      - 183,858 um2, 75%
-     - `r14_top_r30.rst`
+     - `r14_top_r30.rst`, `r15_top_r31.rst`
+   * - R31
+     - 7cfd9e4 (placement, clock tree), eeffdf5 (global route on)
+     - jarrah_corr
+     - global route; detailed route started
+     - -330.3 (global routes; -192.6 on the estimate after the tree)
+     - -70,842
+     - -44.5
+     - 1,360 after ten passes
+     - not finished
+     - 185,736 um2, 76%
+     - `r15_top_r31.rst`
+   * - R32
+     - tree before 2b26f48
+     - jarrah_corr
+     - mutants, with probes of the six survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r16_top_mutants.rst`

@@ -1,5 +1,5 @@
-Surviving mutants of jarrah_corr
-================================
+R32: surviving mutants of jarrah_corr
+=====================================
 
 The mutants check of the top (`signoff run signoff/jarrah_corr.toml --only mutants -j 4`), run on the tree just before commit 2b26f48, left six survivors of its default draw, four in the draw over all modules and two in control logic. That meets both bars, but only just the first one.
 

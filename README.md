@@ -10,20 +10,20 @@ The picture is the routed slice of run R16 (commit c6b4747 and the ECO stage of 
 
 The second picture is the routed top of run R30 (commit 43cfff9) on its outline of 540.756 x 450.9 um, cells only: the eight slices (blue) in two rows, the west notch with the ingress logic, the strip along the south edge with the column registers under the south row and the result path narrowing to the result pins, and the middle channel with the north row's relay buffers below its pins.
 
-The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top went from placement to GDS for the first time in R30 (commit 43cfff9): its global route leaves 2,127 gcells over capacity at the middle channel, four detailed-route passes leave 2,325 markers, and setup misses by 807 ps on the extracted parasitics. Its first sign-off runs, in three parts by group, fail routing, LVS, slack, electrical, clocks and crossings on those figures, and pass the lock, size, equivalence, RTL, placement, grid, macros, parasitics, corners, power, IR drop, SDC, constrained and exceptions (runs/r14_top_r30.rst); no full run of the top has been made yet.
+The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top went from placement to GDS for the first time in R30 (commit 43cfff9), and its first full sign-off run, on R30's layout with the configuration of commit ce3e6ae, ends `SIGNOFF OPEN jarrah_corr (not signed off): 21 passed; open: crossings, routing, drc, lvs, slack, clocks, electrical, levels` (runs/r15_top_r31.rst). Run R31 (commits 7cfd9e4 and eeffdf5) takes the placer's buffer chains off the relayed outputs, estimates the top's wires at the ratio that R30's extraction showed, and repairs hold with a margin: its global route has 1,360 gcells over capacity against R30's 2,127 and misses setup by 330 ps on the global routes against R30's 559 (runs/r15_top_r31.rst).
 
 ## Targets
 
-Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 for the slice and R30 for the top (the flow of commit 43cfff9; of the later commits only ab1d70a changes a stage, the scan stitch's end of chain 19, so the top's placement differs from R30's there), except where a row names another run. The slice's sign-off run of R16 (the flow of commit e1fdd8b) ends `SIGNOFF OPEN corr_slice (not signed off): 25 passed; open: mutants, clocks`, so every check passes except the two on the pending list. Its figures are in runs/signoff.csv.
+Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 for the slice, and R30 (the flow of commit 43cfff9) and R31 (commits 7cfd9e4 and eeffdf5, through the global route) for the top, except where a row names another run. The slice's sign-off run of R16 (the flow of commit e1fdd8b) ends `SIGNOFF OPEN corr_slice (not signed off): 25 passed; open: mutants, clocks`, so every check passes except the two on the pending list. The top's full sign-off run on R30's layout ends OPEN on eight groups, each on the pending list. The figures of both runs are in runs/signoff.csv.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Lookup latency | at most 14 cycles | 14 (R1, and every bench run since) | met |
 | Throughput | one result a cycle | 0 idle cycles in the sustained run (R1) | met |
 | Row build | at most 16,384 cycles | 15,104 (R1) | met |
-| Bench | every run passes | every run passes on the RTL of the final commit, and in gate simulation of the slice (R16) | met |
+| Bench | every run passes | every run passes on the RTL of the final commit, in gate simulation of the slice (R16) and of the top, on its synthesized and R30's final netlist (20 of 20 in the top's full sign-off run) | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (final commit) | met, in CI |
-| Mutants | 85% and 70% caught | top 26 of 30 and 18 of 20 (R18); slice 24 of 30 and 17 of 20 (R18), where no input at the top's ports reaches the six survivors | top met; slice open, in signoff/pending |
+| Mutants | 85% and 70% caught | top 26 of 30 and 18 of 20 (top's full sign-off run on R30's configuration); slice 24 of 30 and 17 of 20 (R18). No input at the top's ports reaches any of the survivors at either level (runs/r9_slice_mutants.rst, runs/r16_top_mutants.rst) | top met; slice open, in signoff/pending |
 | Slice size | 26,000 cells planned, 52,000 locked | 34,010 at synthesis | over plan, corrected in the specification |
 | Top size | 14,000 cells planned, 28,000 locked | 21,444 at synthesis (final commit) | over plan, corrected in the specification |
 | Slice utilization | 53% at the start | 53.0% (R16) | met |
@@ -31,9 +31,9 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Slice setup and hold at SS/FF, extracted | met | +5.2 ps setup and +0.2 ps hold after the ECO stage (R16) | met (sign-off: slack 36 of 36 items) |
 | Slice detailed route | no violations | 0 markers after five passes (R16) | met |
 | Slice DRC, LVS, IR drop, routing | sign-off | DRC 3 of 3, LVS 7 of 7, routing 6 of 6, IR drop 0.44% on VDD and 0.64% on VSS against 1.0% (R16 sign-off run) | met |
-| Top setup and hold | met | -806.6 ps setup (573 of 17,114 endpoints at SS) and -65.3 ps hold in the flow on the extracted parasitics; sign-off: setup -806.6 ps at SS, hold -35.4 ps at FF in func and -117 ps at SS in shift (R30) | open |
-| Top global route | no overflow in the strip (DR-10) | 2,127 gcells over capacity after ten passes, 11 of them in the strip, the rest at the middle channel beside the north row's input pins (R30; R22: 4,053) | open |
-| Top detailed route | no violations | 2,325 markers after four passes (R30) | open |
+| Top setup and hold | met | R30, extracted: -806.6 ps setup at SS (573 of 17,114 endpoints) and -117 ps hold (shift, SS) in the full sign-off run. R31 on the global routes: -330.3 ps setup at SS, TNS -70,842, hold -44.5 ps | open |
+| Top global route | no overflow in the strip (DR-10) | 1,360 gcells over capacity after ten passes, 1,072 of them on M6, nearly all within 50 um of the middle channel's west end beside `u_slice_1`'s pins and 2 in the strip (R31; R30: 2,127, R22: 4,053) | open |
+| Top detailed route and DRC | no violations | 2,325 markers after four passes (R30); the DRC deck finds 189 markers in 13 rules that stock blocks do not break, at those markers (R30's full sign-off run) | open |
 | SLVT share | at most 35% of cells | 5.1% slice (R16), 14.1% top routed (R30) | met |
 | Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the routed slice (R16); on the routed top of R30 12 of 13 items pass, and chain 19 ends on a reset synchronizer's first stage, which commit ab1d70a mends in the flow | open for the top |
 | Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16); top with all eight routed slices, 20 chains and 59,951 scan flops flushed on the routed top of R30 | met |
@@ -91,11 +91,12 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 
 ## Open items
 
-- The top is routed but not closed (R30, runs/r14_top_r30.rst). R22's overflow came from the slice's result pins, which stand in two groups of up to 24 pins a micron against about 13 M7 tracks a micron over the south row, so the north row's outputs spread sideways in the 12 um middle channel. Each north-row output now gets a relay buffer at its pin and a second one on the strip's top row, spread over the slice's width, and the top places at a density of 0.40 (runs/r13_top_channel.rst). R30's global route leaves 2,127 gcells over capacity, at the middle channel where the north trunk climbs into the slices' input pins, and four detailed-route passes leave 2,325 markers. Setup misses by 807 ps on the extracted parasitics and 3,550 pins break the 320 ps slew limit: the nets between the relays are kept from repair and detoured round the channel's overflow, and the first relays are the placer's BUFx3. The next run sizes the first relay for its wire and opens those nets to repair on the global routes; the slice's result pins spread over its width would remove the cause, at the cost of a new slice.
-- The top's first sign-off runs (R30, by group, commit 43cfff9's configuration) pass lock, size, equivalence, RTL, placement, grid, macros, parasitics, corners, power, IR drop (static, within 2%), SDC, constrained and exceptions, and fail routing (the 2,325 markers), LVS (65 shorts at those markers, among them VDD to VSS), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins), crossings (chain 19 ended on a reset synchronizer's first stage, mended in the flow by commit ab1d70a) and structure (mended in the configuration by commit 7758150, which passes it on R30's layout). All are in signoff/pending. The DRC deck on the top's GDS was stopped after 59 of its 506 windows (30 minutes), which held 107,748 markers, most of them via enclosure rules (V2 to V7); the slice passes the same deck, so they come from the top's wiring or grid and are read next. A full run of the top, with the bench, coverage, mutants and gatesim in it, has not been made.
+- The top is routed but not closed. In R30 (runs/r14_top_r30.rst) four detailed-route passes left 2,325 markers, setup missed by 807 ps on the extracted parasitics and 3,550 pins broke the 320 ps slew limit. Reading R30's database showed three causes (runs/r15_top_r31.rst): the first relays on the north row's outputs were the placer's BUFx3, the placer's buffer chains stayed on the relayed nets beyond the second relay and led them back up to the middle channel, and the placement estimate gave the long nets only about two thirds of their extracted capacitance, so the repairs left them weak. R31 mends all three and repairs hold with a 70 ps margin on the estimate. Its global route has 1,360 gcells over capacity (R30: 2,127), nearly all at the middle channel's west end beside `u_slice_1`'s pins, and misses setup by 330.3 ps on the global routes (R30: 558.6). Its detailed route was still running when these figures were committed.
+- The worst paths left in R31 call for RTL changes, which the RTL freeze allows with these report lines: `u_slice_7/build_done` into `u_row_sequencer.build_done_q[7]_reg` (-330.3 ps), the stall counter (`stall_count[22]_reg/D` -272.5 ps) and the dispatch into the north row's slices (`u_slice_1/lookup_pixel[3]` -291.1 ps). The first two need a register each; the third runs from a late leaf of the top's tree into slices whose registers sit about 120 ps earlier.
+- The top's first full sign-off run (R30's layout, the configuration of commit ce3e6ae) passes 21 groups, among them the bench, coverage, gatesim, mutants, equivalence, RTL, structure, grid, IR drop and power, and is open on crossings (chain 19 ended on a reset synchronizer's first stage; the flow is mended and R31 is placed with it), routing (the 2,325 markers), DRC (189 markers in 13 rules at those markers), LVS (65 shorts at those markers, VDD to VSS among them), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins) and levels (the slice's own run is open). All are in signoff/pending.
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
-- The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 693 and 816 ps at SS against 550 on the routed top (R30), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps.
+- The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 693 and 816 ps at SS against 550 on the routed top (R30), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps. On R31's global routes they lie between 724 and 894 ps.
 - Flat timing (scripts/flat_timing.sh) ran on R30's extracted parasitics over the top and all eight slices, in both modes at SS, TT and FF, and fails: func setup -802.5 ps at SS, func hold -35.4 ps at FF and shift hold -110.2 ps at SS. The causes are those of the top's own timing above.
 - The scan flush passes on the routed slice of R16 (2 chains of 3,289 flops) and on the routed top of R30 with the eight routed slices (20 chains, 59,951 flops).
-- The project's clock-tree script stopped on the routed top of R30, because the top's SDC, which it reads in its own scope, reuses the name of its list of clock ports; the list has its own name now. On R30 it reports core_clk insertion 569 to 676 ps at SS with 107 ps of skew at 6,669 sinks (58 ps at FF), cfg_clk 164 ps after core_clk, and the slices' registers 108 ps before the top's mean: it fails, as signoff/pending lists.
-- Six mutants survive the top's bench (four of the 30 and two of the 20 control mutants), each explained in runs/r1_function.rst. The slice's six survivors lie in the bank controller's write queue, the broadcast's row start and the window aligner's valid, where the top never drives them (R18).
+- The project's clock-tree script on the routed top of R30 reports core_clk insertion 569 to 676 ps at SS with 107 ps of skew at 6,669 sinks (58 ps at FF), cfg_clk 164 ps after core_clk, and the slices' registers 108 ps before the top's mean: it fails, as signoff/pending lists.
+- Six mutants survive the top's bench (four of the 30 and two of the 20 control mutants). Each was run through all ten bench runs from two start states with its ports compared to the design's, and none can be reached from the ports within the bench's limits (runs/r16_top_mutants.rst). The slice's six survivors lie in the bank controller's write queue, the broadcast's row start and the window aligner's valid, where the top never drives them (R18).
