@@ -35,7 +35,7 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Top global route | no overflow in the strip (DR-10) | 1,360 gcells over capacity after ten passes, 1,072 of them on M6, nearly all within 50 um of the middle channel's west end beside `u_slice_1`'s pins and 2 in the strip (R31; R30: 2,127, R22: 4,053) | open |
 | Top detailed route and DRC | no violations | 2,325 markers after four passes (R30); the DRC deck finds 189 markers in 13 rules that stock blocks do not break, at those markers (R30's full sign-off run) | open |
 | SLVT share | at most 35% of cells | 5.1% slice (R16), 14.1% top routed (R30) | met |
-| Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the routed slice (R16); on the routed top of R30 12 of 13 items pass, and chain 19 ends on a reset synchronizer's first stage, which commit ab1d70a mends in the flow | open for the top |
+| Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the routed slice (R16); on the routed top of R30 and the placed top of R31 12 of 13 items pass, and chain 19 ends on a reset synchronizer's first stage; with the stitch of commit cbc07f6, R31's global placement passes 13 of 13 | open for the top |
 | Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16); top with all eight routed slices, 20 chains and 59,951 scan flops flushed on the routed top of R30 | met |
 | Four-state reset | no unknown control output | none unknown | met |
 | Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 98 ps and 343 ps at SS on the routed slice (R16); top registers 693 to 816 ps at SS on the routed top (R30) | open, in signoff/pending |
@@ -93,7 +93,7 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 
 - The top is routed but not closed. In R30 (runs/r14_top_r30.rst) four detailed-route passes left 2,325 markers, setup missed by 807 ps on the extracted parasitics and 3,550 pins broke the 320 ps slew limit. Reading R30's database showed three causes (runs/r15_top_r31.rst): the first relays on the north row's outputs were the placer's BUFx3, the placer's buffer chains stayed on the relayed nets beyond the second relay and led them back up to the middle channel, and the placement estimate gave the long nets only about two thirds of their extracted capacitance, so the repairs left them weak. R31 mends all three and repairs hold with a 70 ps margin on the estimate. Its global route has 1,360 gcells over capacity (R30: 2,127), nearly all at the middle channel's west end beside `u_slice_1`'s pins, and misses setup by 330.3 ps on the global routes (R30: 558.6). Its detailed route was still running when these figures were committed.
 - The worst paths left in R31 call for RTL changes, which the RTL freeze allows with these report lines: `u_slice_7/build_done` into `u_row_sequencer.build_done_q[7]_reg` (-330.3 ps), the stall counter (`stall_count[22]_reg/D` -272.5 ps) and the dispatch into the north row's slices (`u_slice_1/lookup_pixel[3]` -291.1 ps). The first two need a register each; the third runs from a late leaf of the top's tree into slices whose registers sit about 120 ps earlier.
-- The top's first full sign-off run (R30's layout, the configuration of commit ce3e6ae) passes 21 groups, among them the bench, coverage, gatesim, mutants, equivalence, RTL, structure, grid, IR drop and power, and is open on crossings (chain 19 ended on a reset synchronizer's first stage; the flow is mended and R31 is placed with it), routing (the 2,325 markers), DRC (189 markers in 13 rules at those markers), LVS (65 shorts at those markers, VDD to VSS among them), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins) and levels (the slice's own run is open). All are in signoff/pending.
+- The top's first full sign-off run (R30's layout, the configuration of commit ce3e6ae) passes 21 groups, among them the bench, coverage, gatesim, mutants, equivalence, RTL, structure, grid, IR drop and power, and is open on crossings (chain 19 ends on a reset synchronizer's first stage; commit cbc07f6 mends the stitch, after R31 was placed), routing (the 2,325 markers), DRC (189 markers in 13 rules at those markers), LVS (65 shorts at those markers, VDD to VSS among them), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins) and levels (the slice's own run is open). All are in signoff/pending.
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 693 and 816 ps at SS against 550 on the routed top (R30), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps. On R31's global routes they lie between 724 and 894 ps.
 - Flat timing (scripts/flat_timing.sh) ran on R30's extracted parasitics over the top and all eight slices, in both modes at SS, TT and FF, and fails: func setup -802.5 ps at SS, func hold -35.4 ps at FF and shift hold -110.2 ps at SS. The causes are those of the top's own timing above.
