@@ -1,5 +1,5 @@
-R31: the top with stronger relays, a truer wire estimate and hold repair on the global routes
-===========================================================================================
+R31: the top with stronger relays, a truer wire estimate and a hold margin
+==========================================================================
 
 R31 runs the top from placement to GDS again, on the slice's views of R16: placement and clock tree with the flow of commit 7cfd9e4, and the global route and later stages with that of commit eeffdf5. It follows the reading of R30's routed and extracted database below. Stage times are from 15 cores, with 8 threads for placement and the clock tree, 6 for the global route and 14 for the detailed route.
 
@@ -50,18 +50,18 @@ The extracted capacitance of R30's nets (`6_final.spef`) against the estimate's 
      - 1.70
      - 1.87
 
-The nets into the second relays had 50.9 fF at the median and up to 92.4 fF, with up to 11.5 kOhm of wire. The placement estimate that both repairs used gave the long nets about two thirds of their capacitance and resistance, which is why R30's placement met timing (0 ps) and its global routes did not (-558.6 ps).
+The nets into the second relays had 50.9 fF at the median and up to 92.4 fF, with up to 11.5 kOhm of wire. The placement estimate that both repairs used gave the long nets about two thirds of their extracted capacitance, which is why R30's placement met timing (0 ps) and its global routes did not (-558.6 ps).
 
 Hold: the placement estimate's hold repair left -56.8 ps on the global routes and -65.3 ps after extraction, on paths from `lookup_req_data` into `u_lookup_dispatch`, whose registers the tree clocks about 90 ps after the mean at FF.
 
-DRC markers of R30: the ASAP7 deck's rules that stock blocks break too are not judged by sign-off ('signoff help decks'). Of the 107,748 markers in the 59 windows that finished, all but 306 lie in those rules (the via enclosure rules V1 to V7 .AUX.2 under the supply straps, LIG.S.4-5, M1.S.2 and the others). The 306 others: GCUT.AUX.1 169, M4.W.5 56, M4.S.2 32, M2.A.1 19, V1.M2.EN.2 7, M5.S.1 6, M5.S.2 6, V4.S.1-2-3 4, V5.S.1-2-3 3, M4.AUX.3 2 and M5.AUX.3 2. The GCUT markers lie at the edge of the windows' drawn gates, at the south edge's output buffers; the M4, M5, V4 and V5 markers lie at the output buffers and pins on the south edge, and at result registers and clock buffers in the strip.
+DRC markers of R30: the ASAP7 deck's rules that stock blocks break too are not judged by sign-off ('signoff help decks'). Of the 107,748 markers in the 59 windows that finished, all but 306 lie in those rules (the via enclosure rules V1 to V7 .AUX.2 under the supply straps, LIG.S.4-5, M1.S.2 and the others). The 306 others: GCUT.AUX.1 169, M4.W.5 56, M4.S.2 32, M2.A.1 19, V1.M2.EN.2 7, M5.S.1 6, M5.S.2 6, V4.S.1-2-3 4, V5.S.1-2-3 3, M4.AUX.3 2 and M5.AUX.3 2. The GCUT markers lie at the edge of the windows' drawn gates, at the south edge's output buffers; the M4, M5, V4 and V5 markers lie at the output buffers and pins on the south edge, and at result registers and clock buffers in the strip. The full run below counts neither the GCUT.AUX.1 nor the M4.W.5, M2.A.1 and V1.M2.EN.2 markers.
 
 Changes in R31 (commit 6ec17b1)
 -------------------------------
 
 - The placer's buffer that serves as the first relay is swapped to the relay's size, BUFx6f, and placed like a new one.
 - The top's signal wire estimate is the M4 to M7 mean times 1.5 (2.40E-02 kOhm and 2.57E-01 fF per um), between the medians above. Both repairs at placement and at the global route, and the clock tree stage's repairs, use it.
-- The top's hold repair runs on the global routes (HOLD_ESTIMATE=global_routing), after the setup repair's nets are routed again. The slice's flow is unchanged.
+- The top's hold repair runs on the global routes (HOLD_ESTIMATE=global_routing), after the setup repair's nets are routed again. This did not finish (see below), and commit eeffdf5 replaced it by a 70 ps margin on the placement estimate. The slice's flow is unchanged.
 
 Placement
 ---------
