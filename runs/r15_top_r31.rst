@@ -187,3 +187,8 @@ Scan chain 19
 -------------
 
 The floorplan check on R31's placement failed as on R30's: `FAIL scan_chains: lengths 2420 2421 2421 65, 0 scan flops outside the chains {chain 19 ends on u_cfg_reset.stage[0]_reg}`. The stitch's pattern for a synchronizer's first stage was a plain string, which its foreach parsed as a list, so `\[0\]` lost its backslashes and became a character class that matched no flop. Commit cbc07f6 gives the pattern as a one-element list and puts each first stage directly ahead of its second stage in the chain, so that its output feeds that flop alone (its D through an inverter, and now its SI), and the clock tree stage's restitch keeps it there. Restitched with it, R31's global placement passes the floorplan check 13 of 13, with `u_cfg_reset.stage[0]_reg/QN` on `u_cfg_reset.stage[1]_reg/SI`. R31 itself keeps the old chain.
+
+Detailed route
+--------------
+
+The first pass of the detailed route (14 threads, 53 minutes, while R30's sign-off run and a CI run shared the cores) ended with 35,890 markers, against R30's 31,967 after its first pass, despite the lower overflow. The later passes had not finished when these figures were committed.
