@@ -350,12 +350,12 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
    * - R31
      - 7cfd9e4 (placement, clock tree), eeffdf5 (global route on)
      - jarrah_corr
-     - global route; detailed route started
+     - detailed route, two of four passes
      - -330.3 (global routes; -192.6 on the estimate after the tree)
      - -70,842
      - -44.5
      - 1,360 after ten passes
-     - not finished
+     - 11,700 markers after two passes
      - 185,736 um2, 76%
      - `r15_top_r31.rst`
    * - R32

@@ -191,4 +191,28 @@ The floorplan check on R31's placement failed as on R30's: `FAIL scan_chains: le
 Detailed route
 --------------
 
-The first pass of the detailed route (14 threads, 53 minutes, while R30's sign-off run and a CI run shared the cores) ended with 35,890 markers, against R30's 31,967 after its first pass, despite the lower overflow. The later passes had not finished when these figures were committed.
+The first pass of the detailed route (14 threads, 53 minutes, while R30's sign-off run and a CI run shared the cores) ended with 35,890 markers, against R30's 31,967 after its first pass, despite the lower overflow. The second pass (50 minutes) left 11,700, against R30's 8,591. By region after the second pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - R30
+     - R31
+   * - south strip
+     - 5,115
+     - 6,409
+   * - middle channel
+     - 1,524
+     - 2,360
+   * - west notch
+     - 1,311
+     - 1,710
+   * - over the south row
+     - 622
+     - 899
+   * - over the north row
+     - 19
+     - 322
+
+Most are shorts (4,626) and end-of-line spacing (3,345), as in R30, and the largest group lies in the strip between x = 200 and 300 um, where the result path narrows to the result pins. R31 has more cells there than R30 (the 837 hold buffers of the 70 ps margin, and the repeaters that the truer estimate asks for), and its lower global overflow did not carry over to the detailed route. The third and fourth passes had not finished when these figures were committed.

@@ -91,7 +91,7 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 
 ## Open items
 
-- The top is routed but not closed. In R30 (runs/r14_top_r30.rst) four detailed-route passes left 2,325 markers, setup missed by 807 ps on the extracted parasitics and 3,550 pins broke the 320 ps slew limit. Reading R30's database showed three causes (runs/r15_top_r31.rst): the first relays on the north row's outputs were the placer's BUFx3, the placer's buffer chains stayed on the relayed nets beyond the second relay and led them back up to the middle channel, and the placement estimate gave the long nets only about two thirds of their extracted capacitance, so the repairs left them weak. R31 mends all three and repairs hold with a 70 ps margin on the estimate. Its global route has 1,360 gcells over capacity (R30: 2,127), nearly all at the middle channel's west end beside `u_slice_1`'s pins, and misses setup by 330.3 ps on the global routes (R30: 558.6). Its detailed route was still running when these figures were committed.
+- The top is routed but not closed. In R30 (runs/r14_top_r30.rst) four detailed-route passes left 2,325 markers, setup missed by 807 ps on the extracted parasitics and 3,550 pins broke the 320 ps slew limit. Reading R30's database showed three causes (runs/r15_top_r31.rst): the first relays on the north row's outputs were the placer's BUFx3, the placer's buffer chains stayed on the relayed nets beyond the second relay and led them back up to the middle channel, and the placement estimate gave the long nets only about two thirds of their extracted capacitance, so the repairs left them weak. R31 mends all three and repairs hold with a 70 ps margin on the estimate. Its global route has 1,360 gcells over capacity (R30: 2,127), nearly all at the middle channel's west end beside `u_slice_1`'s pins, and misses setup by 330.3 ps on the global routes (R30: 558.6). Its detailed route left 11,700 markers after two passes (R30: 8,591), most of them in the strip where the result path narrows to the result pins, and had not finished when these figures were committed.
 - The worst paths left in R31 call for RTL changes, which the RTL freeze allows with these report lines: `u_slice_7/build_done` into `u_row_sequencer.build_done_q[7]_reg` (-330.3 ps), the stall counter (`stall_count[22]_reg/D` -272.5 ps) and the dispatch into the north row's slices (`u_slice_1/lookup_pixel[3]` -291.1 ps). The first two need a register each; the third runs from a late leaf of the top's tree into slices whose registers sit about 120 ps earlier.
 - The top's first full sign-off run (R30's layout, the configuration of commit ce3e6ae) passes 21 groups, among them the bench, coverage, gatesim, mutants, equivalence, RTL, structure, grid, IR drop and power, and is open on crossings (chain 19 ends on a reset synchronizer's first stage; commit cbc07f6 mends the stitch, after R31 was placed), routing (the 2,325 markers), DRC (189 markers in 13 rules at those markers), LVS (65 shorts at those markers, VDD to VSS among them), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins) and levels (the slice's own run is open). All are in signoff/pending.
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
