@@ -215,4 +215,4 @@ The first pass of the detailed route (14 threads, 53 minutes, while R30's sign-o
      - 19
      - 322
 
-Most are shorts (4,626) and end-of-line spacing (3,345), as in R30, and the largest group lies in the strip between x = 200 and 300 um, where the result path narrows to the result pins. R31 has more cells there than R30 (the 837 hold buffers of the 70 ps margin, and the repeaters that the truer estimate asks for), and its lower global overflow did not carry over to the detailed route. The third and fourth passes had not finished when these figures were committed.
+Most are shorts (4,626) and end-of-line spacing (3,345), as in R30, and the largest group lies in the strip between x = 200 and 300 um, where the result path narrows to the result pins. R31 has more cell area than R30 (185,736 against 183,858 um2, with the 837 hold buffers of the 70 ps margin and the repeaters that the truer estimate asks for), which we take to crowd the strip further; we have not counted the strip's cells. Its lower global overflow did not carry over to the detailed route. The third and fourth passes had not finished when these figures were committed.
