@@ -133,16 +133,16 @@ The global route of commit eeffdf5 (the same routes, 1,360 gcells over capacity)
      - -558.6 / -29,456
      - -330.3 / -70,842
    * - hold WNS / TNS (ps)
-     - -56.8 / not recorded
+     - -56.8 / -2,489
      - -44.5 / -888
    * - registers at SS (ps)
-     - not recorded
+     - 752.8 to 848.6, mean 798.2
      - 724.2 to 894.2, mean 797.6
    * - area
-     - 183,858 um2 after routing
+     - 183,858 um2, 75%
      - 185,736 um2, 76%
 
-The worst path is still `u_slice_7/build_done` into the west notch, now at -330.3 ps: the relays take 229 ps, and five repeaters carry it about 500 um west along the strip. Of the 200 worst endpoints, 47 are the row sequencer's work counters, 30 the left-feature head in the ingress, 30 the stall counter and 24 the dispatch's lookup fields into the north row's slices. The TNS is larger than R30's because the registers now sit later on the global routes (mean 797.6 ps against 759.6 ps on the estimate after the tree) while the slices' pins do not move, so every path from the strip into a slice loses about 40 ps.
+The worst path is still `u_slice_7/build_done` into the west notch, now at -330.3 ps: the relays take 229 ps, and five repeaters carry it about 500 um west along the strip. Of the 200 worst endpoints, 47 are the row sequencer's work counters, 30 the left-feature head in the ingress, 30 the stall counter and 24 the dispatch's lookup fields into the north row's slices. The TNS is larger than R30's, which we have not explained yet. The registers' mean is the same in both (798 ps at SS on the global routes; R31's was 760 ps on the estimate after the tree), but R31's registers spread wider (724 to 894 ps against 753 to 849 ps), which may let more of the strip's paths into the slices start late.
 
 What these paths call for, for a later change of the RTL: a register on each slice's `build_done` in the strip before the row sequencer, and the stall counter's increment taken from a registered stall. Each adds a cycle to its signal, which the bench would have to confirm against the row-build limit and the counters' checks.
 
