@@ -242,6 +242,13 @@ TOP_MAX_SLEW := 320
 # the strip's registers.
 TOP_HOLD_MARGIN := 70
 
+# Setup slack on the estimate that a hold buffer of the top must leave. R31's
+# global routes missed setup by 110 to 161 ps on paths that hold buffers had
+# lengthened by 130 to 345 ps (flow/global_route.tcl); 100 ps is about the
+# estimate's shortfall on the long paths of R31 (WNS -64 ps on the estimate
+# after placement, -330 ps on the global routes).
+TOP_HOLD_SETUP_MARGIN := 100
+
 # The top's detailed route stops after its pass number TOP_ROUTE_PASSES,
 # counted from 0 (four passes), so that a first layout reaches fill, GDS and
 # sign-off even where markers remain. The first pass took 40 minutes in R22
@@ -310,7 +317,7 @@ $(TOP)/5_1_grt.sum: flow/global_route.tcl flow/common.tcl constraints/jarrah_cor
 	$(checksum)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
-	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=placement TIMING_ESTIMATE=placement HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=placement TIMING_ESTIMATE=placement HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) \
 	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 

@@ -296,7 +296,7 @@ The registers sit on `cfg_clk` and are reached over AXI4-Lite with 32-bit access
      - 0
      - Cycles in which the request at the head of the queue could not be dispatched
 
-STATUS and the three counters are kept on `core_clk` and read directly over the timed path, so a read returns the value of the `core_clk` cycle that ends at the read's handshake edge. The counters wrap at 2^32 and return to 0 on `core_rst_n` or COUNTER_CLEAR, not on `cfg_rst_n`. ERROR keeps its bits through `core_rst_n` and clears on `cfg_rst_n`.
+STATUS and the three counters are kept on `core_clk` and read directly over the timed path, so a read returns the value of the `core_clk` cycle that ends at the read's handshake edge. STALL_COUNT counts each stall cycle one cycle after it, from a registered copy of the dispatch check, so a stall in the cycle before the handshake edge shows in the next read. The counters wrap at 2^32 and return to 0 on `core_rst_n` or COUNTER_CLEAR, not on `cfg_rst_n`. ERROR keeps its bits through `core_rst_n` and clears on `cfg_rst_n`.
 
 Where requests meet
 -------------------

@@ -293,6 +293,15 @@ Changes after the freeze:
    * - `row_sequencer`, `lookup_dispatch`, `two_entry_fifo`
      - The assertions start once a reset has been seen. Synthesis ignores them, and the slice's netlist does not change.
      - Sign-off gate simulation of R16: from all ones, the synchronized reset reads released at time 0 and the assertions fired before the reset acted.
+   * - `jarrah_corr`
+     - A relay register on each slice's `build_done` before the row sequencer. A buffer becomes READY one cycle later; the row's 15,104 cycles of broadcast do not change.
+     - Global route of R31: `u_slice_7/build_done` into `u_row_sequencer.build_done_q[7]_reg` in the west notch missed setup by 330.3 ps at SS.
+   * - `event_counters`
+     - STALL_COUNT counts a registered copy of the stall, one cycle later. COUNTER_CLEAR clears the copy too, so a clear still wins over a stall in its cycle (interface, Registers).
+     - Global route of R31: the counter's increment after the dispatch check (`stall_count[22]_reg/D`) missed setup by 272.5 ps at SS, and 30 of the 200 worst endpoints were the counter's.
+   * - `lookup_dispatch`, `two_entry_fifo`
+     - Each slice takes its pixel, disparity and buffer from a copy of the head's fields of its own, loaded only with a request for that slice; the queue puts out its head's load and value for them. An assertion checks at each dispatch that the copy equals the head.
+     - Global route of R31: `u_slice_1/lookup_pixel[3]` missed setup by 291.1 ps at SS, and 22 of the 200 worst endpoints were the lookup fields at the slices' pins, all driven from one head register in the strip.
 
-The top synthesized to 21,636 cells after the first change (16.5% SLVT), 732 more than at the freeze. After the second it synthesizes to 21,444 cells (16.5% SLVT), although no synthesized logic changed. We have not traced the 192 cells, and the sign-off equivalence check of the top has not run on this netlist yet.
+The top synthesized to 21,636 cells after the first change (16.5% SLVT), 732 more than at the freeze. After the second it synthesizes to 21,444 cells (16.5% SLVT), although no synthesized logic changed. We have not traced the 192 cells. After the three changes of R33 (the relay register, the registered stall and the slices' copies of the head's fields) it synthesizes to 22,029 cells with 7,468 flip-flops (16.5% SLVT).
 

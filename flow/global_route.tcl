@@ -79,14 +79,22 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/rep
 # Repaired on the global routes instead (R31), every hold buffer re-routed its
 # nets through the congested channel, and the repair of 1,844 endpoints showed
 # no progress in 35 minutes.
+# HOLD_SETUP_MARGIN (ps, default 0) keeps that much setup slack on the estimate
+# wherever a hold buffer goes. The repair puts its buffers at the first driver
+# of a short path whose loads miss hold, often a register's output that also
+# starts long paths: with no margin, R31's global routes showed four delay
+# cells (345 ps) after g_trunk[1].u_trunk.left_pixel[5]_reg on a path into the
+# row sequencer's work counters that missed setup by 161 ps, and delay cells
+# on the feature inputs' paths, which missed by 110 to 117 ps.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+set hold_setup_margin [expr {[info exists ::env(HOLD_SETUP_MARGIN)] ? $::env(HOLD_SETUP_MARGIN) : 0}]
 set timing_estimate [expr {[info exists ::env(TIMING_ESTIMATE)] ? $::env(TIMING_ESTIMATE) : $estimate}]
 if {$timing_estimate eq "placement"} {
   global_route -start_incremental
 }
 estimate_parasitics -$timing_estimate
 repair_timing -setup -repair_tns 100 -max_utilization 85
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_utilization 85
 if {$timing_estimate ne "placement"} {
   global_route -start_incremental
 }

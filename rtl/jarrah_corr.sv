@@ -173,9 +173,21 @@ module jarrah_corr (
   // row sequencer
   logic [1:0] burst_valid;
   logic [7:0] build_done;
+  logic [7:0] build_done_relay;
   logic       release_valid;
   logic       release_buffer;
   logic       row_done;
+
+  // Each slice's build_done crosses up to 500 um of the die to the row sequencer in the
+  // west notch. A relay register splits the path: from the east slices it missed setup by
+  // 330 ps at SS on the global routes of R31. The row build takes one cycle more.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_top_n) begin
+      build_done_relay <= '0;
+    end else begin
+      build_done_relay <= build_done;
+    end
+  end
 
   row_sequencer u_row_sequencer (
     .clk               (core_clk),
@@ -193,7 +205,7 @@ module jarrah_corr (
     .pixel_beat        (pixel_beat),
     .pixel_release     (pixel_release),
     .burst_valid       (burst_valid),
-    .build_done        (build_done),
+    .build_done        (build_done_relay),
     .release_valid     (release_valid),
     .release_buffer    (release_buffer),
     .buffer_state      (buffer_state),
@@ -245,14 +257,14 @@ module jarrah_corr (
   end
 
   // lookup dispatch
-  logic [7:0]  lookup_valid;
-  logic [4:0]  lookup_pixel;
-  logic [11:0] lookup_disparity;
-  logic        lookup_buffer;
-  logic        stall;
-  logic        delayed_valid;
-  logic [7:0]  delayed_column;
-  logic [7:0]  delayed_tag;
+  logic [7:0]       lookup_valid;
+  logic [7:0][4:0]  lookup_pixel;
+  logic [7:0][11:0] lookup_disparity;
+  logic [7:0]       lookup_buffer;
+  logic             stall;
+  logic             delayed_valid;
+  logic [7:0]       delayed_column;
+  logic [7:0]       delayed_tag;
 
   lookup_dispatch u_lookup_dispatch (
     .clk              (core_clk),
@@ -326,9 +338,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[0]),
     .left_wr_data     (trunk_left_data[0]),
     .lookup_valid     (lookup_valid[0]),
-    .lookup_pixel     (lookup_pixel),
-    .lookup_disparity (lookup_disparity),
-    .lookup_buffer    (lookup_buffer),
+    .lookup_pixel     (lookup_pixel[0]),
+    .lookup_disparity (lookup_disparity[0]),
+    .lookup_buffer    (lookup_buffer[0]),
     .result_data      (slice_result[0]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -353,9 +365,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[1]),
     .left_wr_data     (trunk_left_data[1]),
     .lookup_valid     (lookup_valid[1]),
-    .lookup_pixel     (lookup_pixel),
-    .lookup_disparity (lookup_disparity),
-    .lookup_buffer    (lookup_buffer),
+    .lookup_pixel     (lookup_pixel[1]),
+    .lookup_disparity (lookup_disparity[1]),
+    .lookup_buffer    (lookup_buffer[1]),
     .result_data      (slice_result[1]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -380,9 +392,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[0]),
     .left_wr_data     (trunk_left_data[0]),
     .lookup_valid     (lookup_valid[2]),
-    .lookup_pixel     (lookup_pixel),
-    .lookup_disparity (lookup_disparity),
-    .lookup_buffer    (lookup_buffer),
+    .lookup_pixel     (lookup_pixel[2]),
+    .lookup_disparity (lookup_disparity[2]),
+    .lookup_buffer    (lookup_buffer[2]),
     .result_data      (slice_result[2]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -407,9 +419,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[1]),
     .left_wr_data     (trunk_left_data[1]),
     .lookup_valid     (lookup_valid[3]),
-    .lookup_pixel     (lookup_pixel),
-    .lookup_disparity (lookup_disparity),
-    .lookup_buffer    (lookup_buffer),
+    .lookup_pixel     (lookup_pixel[3]),
+    .lookup_disparity (lookup_disparity[3]),
+    .lookup_buffer    (lookup_buffer[3]),
     .result_data      (slice_result[3]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -434,9 +446,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[0]),
     .left_wr_data     (trunk_left_data[0]),
     .lookup_valid     (lookup_valid[4]),
-    .lookup_pixel     (lookup_pixel),
-    .lookup_disparity (lookup_disparity),
-    .lookup_buffer    (lookup_buffer),
+    .lookup_pixel     (lookup_pixel[4]),
+    .lookup_disparity (lookup_disparity[4]),
+    .lookup_buffer    (lookup_buffer[4]),
     .result_data      (slice_result[4]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -461,9 +473,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[1]),
     .left_wr_data     (trunk_left_data[1]),
     .lookup_valid     (lookup_valid[5]),
-    .lookup_pixel     (lookup_pixel),
-    .lookup_disparity (lookup_disparity),
-    .lookup_buffer    (lookup_buffer),
+    .lookup_pixel     (lookup_pixel[5]),
+    .lookup_disparity (lookup_disparity[5]),
+    .lookup_buffer    (lookup_buffer[5]),
     .result_data      (slice_result[5]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -488,9 +500,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[0]),
     .left_wr_data     (trunk_left_data[0]),
     .lookup_valid     (lookup_valid[6]),
-    .lookup_pixel     (lookup_pixel),
-    .lookup_disparity (lookup_disparity),
-    .lookup_buffer    (lookup_buffer),
+    .lookup_pixel     (lookup_pixel[6]),
+    .lookup_disparity (lookup_disparity[6]),
+    .lookup_buffer    (lookup_buffer[6]),
     .result_data      (slice_result[6]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -515,9 +527,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[1]),
     .left_wr_data     (trunk_left_data[1]),
     .lookup_valid     (lookup_valid[7]),
-    .lookup_pixel     (lookup_pixel),
-    .lookup_disparity (lookup_disparity),
-    .lookup_buffer    (lookup_buffer),
+    .lookup_pixel     (lookup_pixel[7]),
+    .lookup_disparity (lookup_disparity[7]),
+    .lookup_buffer    (lookup_buffer[7]),
     .result_data      (slice_result[7]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
