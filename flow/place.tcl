@@ -1,7 +1,8 @@
 # Global and detailed placement with a first timing repair at the SS corner
 # Environment: OUT, SDC, TOP_LAYER, PLACE_DENSITY, SCAN_CHAINS, SCAN_EDGE, and at the top EXTRA_LIBS
 # (the slice's model) and SCAN_LAST (flops on the early clock branch); MAX_SLEW
-# (flow_slew_limit), THREADS (default 8), RELAY_BLOCK_OUTPUTS and, through
+# (flow_slew_limit), THREADS (default 8), RELAY_BLOCK_OUTPUTS, RELAY_REGISTERS (a pattern
+# of the relay registers on block outputs) and, through
 # legalize, SNAP_TO_ROWS and ALIGN_BLOCK_BUFFERS
 set out $::env(OUT)
 source build/kit/kit.tcl
@@ -80,6 +81,9 @@ check_endpoints 0
 if {[info exists ::env(RELAY_BLOCK_OUTPUTS)]} {
   source flow/relay_buffers.tcl
   relay_block_outputs BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  if {[info exists ::env(RELAY_REGISTERS)]} {
+    relay_place_registers $::env(RELAY_REGISTERS)
+  }
 }
 
 # Port buffers and electrical repair

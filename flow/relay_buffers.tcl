@@ -174,3 +174,109 @@ proc relay_block_outputs {near_master far_master} {
   utl::report "relay buffers: $count block outputs relayed"
   return $count
 }
+
+proc relay_source_walk {iterm} {
+  # From a register's data input back to the block output that feeds it,
+  # through plain buffers and at most one gate (the register's reset). Returns
+  # {source buffers gates}, where source is the block's output pin or the far
+  # relay buffer's output, or {} when no block output is found.
+  set buffers {}
+  set gates {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match relay_*_far [$inst getName]]} {
+      return [list $driver $buffers $gates]
+    }
+    if {[regexp {^(BUFx|HB)} [$master getName]]} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {[llength $gates] > 0 || [$master isSequential]} {
+      return {}
+    }
+    # A gate: go on along the input whose net a block output or a buffer
+    # drives, which the reset's input is not
+    lappend gates $inst
+    set next "NULL"
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      foreach candidate [[$input getNet] getITerms] {
+        if {![$candidate isOutputSignal]} continue
+        set from [$candidate getInst]
+        if {[[$from getMaster] isBlock] || [regexp {^(BUFx|HB)} [[$from getMaster] getName]]} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
+proc relay_place_registers {pattern} {
+  # Relay registers of block outputs go to the strip's top row below their
+  # block's output, so that each splits its path where the RTL meant it to:
+  # the global placer put seven of the eight build_done relays of R33's first
+  # placement beside the row sequencer in the west notch, up to 450 um from
+  # their slices. A register fed from a far relay buffer goes beside that
+  # buffer; one fed straight from a block's pin goes below the pin, and the
+  # global placer's buffers between the pin and the register are taken out.
+  # The register's reset gate goes beside it.
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set data [$inst findITerm D]
+    if {$data eq "NULL"} {
+      error "relay registers: [$inst getName] has no data input D"
+    }
+    set walk [relay_source_walk $data]
+    if {$walk eq {}} {
+      error "relay registers: no block output feeds [$inst getName]/D"
+    }
+    lassign $walk source buffers gates
+    set source_inst [$source getInst]
+    set master [$inst getMaster]
+    if {[[$source_inst getMaster] isBlock]} {
+      foreach buffer $buffers {
+        relay_remove_buffer $block $buffer
+      }
+      lassign [$source getAvgXY] found pin_x pin_y
+      if {!$found} {
+        error "relay registers: no position for [$source_inst getName]/[[$source getMTerm] getName]"
+      }
+      set x [expr {$pin_x - [$master getWidth] / 2}]
+      set y [expr {[[$source_inst getBBox] yMin] - [$master getHeight]}]
+    } else {
+      set box [$source_inst getBBox]
+      set x [$box xMax]
+      set y [$box yMin]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [$master getWidth]}]
+    foreach gate $gates {
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      set x [expr {$x + [[$gate getMaster] getWidth]}]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "relay registers: no register matches $pattern"
+  }
+  utl::report "relay registers: $count placed below their blocks' outputs"
+  return $count
+}
