@@ -31,6 +31,24 @@ foreach {layer adjustment} $::env(GRT_ADJUST) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Clock rules
+# With CLOCK_NDR=0 the clock nets lose the clock tree's non-default rule
+# (double width and spacing) before the route. Where the overflow stays after
+# its repair rounds, the router drops that rule from one clock net and repeats
+# all ten rounds: R33's first global route did so for four of the top's 84
+# clock nets in 52 minutes, with the overflow still there, where R31's had
+# needed it once.
+if {[info exists ::env(CLOCK_NDR)] && !$::env(CLOCK_NDR)} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::report "clock rules: cleared the non-default rule of $cleared nets"
+}
+
 # Route
 # Ten rounds of overflow repair, not the default fifty. In R6 the longer run
 # detoured clock leaf nets by up to 250 um (700 ps of clock slew). The repair
