@@ -111,7 +111,11 @@ if {$timing_estimate eq "placement"} {
   global_route -start_incremental
 }
 estimate_parasitics -$timing_estimate
-repair_timing -setup -repair_tns 100 -max_utilization 85
+# With KEEP_BUFFERS set, the setup repair removes no buffer: in R33 the
+# router's incremental mode failed on the first buffer that the repair took
+# out (GRT-0013, a merged net missing from the router's structures).
+set setup_args [expr {[info exists ::env(KEEP_BUFFERS)] ? {-skip_buffer_removal} : {}}]
+repair_timing -setup -repair_tns 100 -max_utilization 85 {*}$setup_args
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_utilization 85
 if {$timing_estimate ne "placement"} {
   global_route -start_incremental
