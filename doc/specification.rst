@@ -300,8 +300,8 @@ Changes after the freeze:
      - STALL_COUNT counts a registered copy of the stall, one cycle later. COUNTER_CLEAR clears the copy too, so a clear still wins over a stall in its cycle (interface, Registers).
      - Global route of R31: the counter's increment after the dispatch check (`stall_count[22]_reg/D`) missed setup by 272.5 ps at SS, and 30 of the 200 worst endpoints were the counter's.
    * - `lookup_dispatch`, `two_entry_fifo`
-     - Each slice takes its pixel, disparity and buffer from a copy of the head's fields of its own, loaded only with a request for that slice; the queue puts out its head's load and value for them. An assertion checks at each dispatch that the copy equals the head.
-     - Global route of R31: `u_slice_1/lookup_pixel[3]` missed setup by 291.1 ps at SS, and 22 of the 200 worst endpoints were the lookup fields at the slices' pins, all driven from one head register in the strip.
+     - Tried in R33 and taken out again: each slice took its pixel, disparity and buffer from its own copy of the head's fields, loaded only with a request for that slice. The RTL is back as it was before R33.
+     - Global route of R31: `u_slice_1/lookup_pixel[3]` missed setup by 291.1 ps at SS. With the copies the long path moved ahead of them: on R33's global routes the copies' inputs missed by up to 356.8 ps (from `lookup_req_valid` through the queue's load), and R33's global route left 4,094 gcells over capacity against R31's 1,360, with the north row's copies, placed in the middle channel, among the nets of its congested gcells (runs/r17_top_r33.rst).
 
-The top synthesized to 21,636 cells after the first change (16.5% SLVT), 732 more than at the freeze. After the second it synthesizes to 21,444 cells (16.5% SLVT), although no synthesized logic changed. We have not traced the 192 cells. After the three changes of R33 (the relay register, the registered stall and the slices' copies of the head's fields) it synthesizes to 22,029 cells with 7,468 flip-flops (16.5% SLVT).
+The top synthesized to 21,636 cells after the first change (16.5% SLVT), 732 more than at the freeze. After the second it synthesizes to 21,444 cells (16.5% SLVT), although no synthesized logic changed. We have not traced the 192 cells. With the relay register and the registered stall (R35) it synthesizes to 21,445 cells with 7,336 flip-flops (16.6% SLVT).
 

@@ -67,16 +67,14 @@ module feat_ingress (
   two_entry_fifo #(
     .WIDTH (139)
   ) u_left_fifo (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .push           (left_accept),
-    .push_data      ({left_count, left_feat_tdata}),
-    .pop            (left_pop),
-    .head_valid     (left_head_valid),
-    .head_data      (left_head),
-    .head_load      (),
-    .head_load_data (),
-    .full_next      (left_full_next)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (left_accept),
+    .push_data  ({left_count, left_feat_tdata}),
+    .pop        (left_pop),
+    .head_valid (left_head_valid),
+    .head_data  (left_head),
+    .full_next  (left_full_next)
   );
 
   // right port
@@ -101,16 +99,14 @@ module feat_ingress (
   two_entry_fifo #(
     .WIDTH (145)
   ) u_right_fifo (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .push           (right_accept),
-    .push_data      ({corr_shift, row_buffer, row_start, right_count, right_feat_tdata}),
-    .pop            (right_pop),
-    .head_valid     (right_valid),
-    .head_data      (right_head),
-    .head_load      (),
-    .head_load_data (),
-    .full_next      (right_full_next)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (right_accept),
+    .push_data  ({corr_shift, row_buffer, row_start, right_count, right_feat_tdata}),
+    .pop        (right_pop),
+    .head_valid (right_valid),
+    .head_data  (right_head),
+    .full_next  (right_full_next)
   );
 
   assign right_data = right_head[127:0];

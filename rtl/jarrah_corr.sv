@@ -257,14 +257,14 @@ module jarrah_corr (
   end
 
   // lookup dispatch
-  logic [7:0]       lookup_valid;
-  logic [7:0][4:0]  lookup_pixel;
-  logic [7:0][11:0] lookup_disparity;
-  logic [7:0]       lookup_buffer;
-  logic             stall;
-  logic             delayed_valid;
-  logic [7:0]       delayed_column;
-  logic [7:0]       delayed_tag;
+  logic [7:0]  lookup_valid;
+  logic [4:0]  lookup_pixel;
+  logic [11:0] lookup_disparity;
+  logic        lookup_buffer;
+  logic        stall;
+  logic        delayed_valid;
+  logic [7:0]  delayed_column;
+  logic [7:0]  delayed_tag;
 
   lookup_dispatch u_lookup_dispatch (
     .clk              (core_clk),
@@ -338,9 +338,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[0]),
     .left_wr_data     (trunk_left_data[0]),
     .lookup_valid     (lookup_valid[0]),
-    .lookup_pixel     (lookup_pixel[0]),
-    .lookup_disparity (lookup_disparity[0]),
-    .lookup_buffer    (lookup_buffer[0]),
+    .lookup_pixel     (lookup_pixel),
+    .lookup_disparity (lookup_disparity),
+    .lookup_buffer    (lookup_buffer),
     .result_data      (slice_result[0]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -365,9 +365,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[1]),
     .left_wr_data     (trunk_left_data[1]),
     .lookup_valid     (lookup_valid[1]),
-    .lookup_pixel     (lookup_pixel[1]),
-    .lookup_disparity (lookup_disparity[1]),
-    .lookup_buffer    (lookup_buffer[1]),
+    .lookup_pixel     (lookup_pixel),
+    .lookup_disparity (lookup_disparity),
+    .lookup_buffer    (lookup_buffer),
     .result_data      (slice_result[1]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -392,9 +392,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[0]),
     .left_wr_data     (trunk_left_data[0]),
     .lookup_valid     (lookup_valid[2]),
-    .lookup_pixel     (lookup_pixel[2]),
-    .lookup_disparity (lookup_disparity[2]),
-    .lookup_buffer    (lookup_buffer[2]),
+    .lookup_pixel     (lookup_pixel),
+    .lookup_disparity (lookup_disparity),
+    .lookup_buffer    (lookup_buffer),
     .result_data      (slice_result[2]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -419,9 +419,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[1]),
     .left_wr_data     (trunk_left_data[1]),
     .lookup_valid     (lookup_valid[3]),
-    .lookup_pixel     (lookup_pixel[3]),
-    .lookup_disparity (lookup_disparity[3]),
-    .lookup_buffer    (lookup_buffer[3]),
+    .lookup_pixel     (lookup_pixel),
+    .lookup_disparity (lookup_disparity),
+    .lookup_buffer    (lookup_buffer),
     .result_data      (slice_result[3]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -446,9 +446,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[0]),
     .left_wr_data     (trunk_left_data[0]),
     .lookup_valid     (lookup_valid[4]),
-    .lookup_pixel     (lookup_pixel[4]),
-    .lookup_disparity (lookup_disparity[4]),
-    .lookup_buffer    (lookup_buffer[4]),
+    .lookup_pixel     (lookup_pixel),
+    .lookup_disparity (lookup_disparity),
+    .lookup_buffer    (lookup_buffer),
     .result_data      (slice_result[4]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -473,9 +473,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[1]),
     .left_wr_data     (trunk_left_data[1]),
     .lookup_valid     (lookup_valid[5]),
-    .lookup_pixel     (lookup_pixel[5]),
-    .lookup_disparity (lookup_disparity[5]),
-    .lookup_buffer    (lookup_buffer[5]),
+    .lookup_pixel     (lookup_pixel),
+    .lookup_disparity (lookup_disparity),
+    .lookup_buffer    (lookup_buffer),
     .result_data      (slice_result[5]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -500,9 +500,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[0]),
     .left_wr_data     (trunk_left_data[0]),
     .lookup_valid     (lookup_valid[6]),
-    .lookup_pixel     (lookup_pixel[6]),
-    .lookup_disparity (lookup_disparity[6]),
-    .lookup_buffer    (lookup_buffer[6]),
+    .lookup_pixel     (lookup_pixel),
+    .lookup_disparity (lookup_disparity),
+    .lookup_buffer    (lookup_buffer),
     .result_data      (slice_result[6]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),
@@ -527,9 +527,9 @@ module jarrah_corr (
     .left_wr_beat     (trunk_left_beat[1]),
     .left_wr_data     (trunk_left_data[1]),
     .lookup_valid     (lookup_valid[7]),
-    .lookup_pixel     (lookup_pixel[7]),
-    .lookup_disparity (lookup_disparity[7]),
-    .lookup_buffer    (lookup_buffer[7]),
+    .lookup_pixel     (lookup_pixel),
+    .lookup_disparity (lookup_disparity),
+    .lookup_buffer    (lookup_buffer),
     .result_data      (slice_result[7]),
     .scan_enable      (scan_enable),
     .scan_mode        (test_mode),

@@ -2,31 +2,29 @@
 // Requests leave a two-entry queue in order. The head goes to its slice when its buffer is
 // READY and the slice has had no lookup in the last three cycles. Valid, column and tag
 // follow in a delay line and meet the slice's data at the result output register.
-// Each slice takes its lookup fields from a copy of the head's fields of its own, which loads
-// only with a request for that slice, so that each copy can stand by its slice's pins.
 module lookup_dispatch (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              port_enable,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            port_enable,
 
-  input  logic              lookup_req_valid,
-  input  logic [31:0]       lookup_req_data,
-  output logic              lookup_req_ready,
+  input  logic            lookup_req_valid,
+  input  logic [31:0]     lookup_req_data,
+  output logic            lookup_req_ready,
 
-  input  logic [1:0][1:0]   buffer_state,
+  input  logic [1:0][1:0] buffer_state,
 
-  output logic [7:0]        slice_valid,
-  output logic [7:0][4:0]   slice_pixel,
-  output logic [7:0][11:0]  slice_disparity,
-  output logic [7:0]        slice_buffer,
+  output logic [7:0]      slice_valid,
+  output logic [4:0]      slice_pixel,
+  output logic [11:0]     slice_disparity,
+  output logic            slice_buffer,
 
-  output logic              release_valid,
-  output logic              release_buffer,
-  output logic              stall,
+  output logic            release_valid,
+  output logic            release_buffer,
+  output logic            stall,
 
-  output logic              delayed_valid,
-  output logic [7:0]        delayed_column,
-  output logic [7:0]        delayed_tag
+  output logic            delayed_valid,
+  output logic [7:0]      delayed_column,
+  output logic [7:0]      delayed_tag
 );
 
   localparam logic [1:0] Ready = 2'd2;
@@ -42,8 +40,6 @@ module lookup_dispatch (
   logic [37:0] head;
   logic [7:0]  request_slice;
   logic        dispatch;
-  logic        head_load;
-  logic [37:0] head_load_data;
 
   assign lookup_req_ready = ready_q & port_enable;
   assign accept = lookup_req_valid & lookup_req_ready;
@@ -66,16 +62,14 @@ module lookup_dispatch (
   two_entry_fifo #(
     .WIDTH (38)
   ) u_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .push           (accept),
-    .push_data      ({request_slice, lookup_req_data[31:24], lookup_req_data[21:0]}),
-    .pop            (dispatch),
-    .head_valid     (head_valid),
-    .head_data      (head),
-    .head_load      (head_load),
-    .head_load_data (head_load_data),
-    .full_next      (full_next)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (accept),
+    .push_data  ({request_slice, lookup_req_data[31:24], lookup_req_data[21:0]}),
+    .pop        (dispatch),
+    .head_valid (head_valid),
+    .head_data  (head),
+    .full_next  (full_next)
   );
 
   // head fields
@@ -114,24 +108,9 @@ module lookup_dispatch (
 
   assign slice_valid = {8{head_valid & buffer_ready}} & head_select & slice_free;
 
-  // Copies of the head's pixel, disparity and buffer (head bits 20 to 3), one for each
-  // slice. The paths from one shared head register to all eight slices' pins missed setup
-  // by up to 291 ps at SS on the global routes of R31.
-  logic [7:0][17:0] slice_fields;
-
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 8; slice++) begin
-      if (head_load && head_load_data[30 + slice]) begin
-        slice_fields[slice] <= head_load_data[20:3];
-      end
-    end
-  end
-
-  for (genvar slice = 0; slice < 8; slice++) begin : g_fields
-    assign slice_pixel[slice] = slice_fields[slice][4:0];
-    assign slice_disparity[slice] = slice_fields[slice][16:5];
-    assign slice_buffer[slice] = slice_fields[slice][17];
-  end
+  assign slice_pixel = head_column[7:3];
+  assign slice_disparity = head_disparity;
+  assign slice_buffer = head_buffer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,7 +184,6 @@ module lookup_dispatch (
         assert (buffer_state[head_buffer] == Ready);
         assert (busy[head_slice] == 2'd0);
         assert (head_select == 8'(1 << head_slice));
-        assert (slice_fields[head_slice] == head[20:3]);
       end
     end
   end

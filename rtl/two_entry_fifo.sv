@@ -9,8 +9,6 @@ module two_entry_fifo #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             head_load,
-  output logic [WIDTH-1:0] head_load_data,
   output logic             full_next
 );
 
@@ -52,14 +50,11 @@ module two_entry_fifo #(
   assign head_from_input = push & (!head_valid | (pop & !tail_valid));
   assign tail_from_input = push & head_valid & (!pop | tail_valid);
 
-  // The head's load and the value it takes are outputs, so that a user can keep
-  // copies of some of the head's fields beside their loads.
-  assign head_load = head_from_tail | head_from_input;
-  assign head_load_data = head_from_tail ? tail_data : push_data;
-
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= head_load_data;
+    if (head_from_tail) begin
+      head_data <= tail_data;
+    end else if (head_from_input) begin
+      head_data <= push_data;
     end
     if (tail_from_input) begin
       tail_data <= push_data;
