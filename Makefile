@@ -304,11 +304,19 @@ $(TOP)/5_cts.sum: flow/cts.tcl flow/common.tcl flow/scan_restitch.tcl flow/clock
   $(TOP_VIEWS) FORCE
 	$(checksum)
 
+# The slices' registers are set 60 ps after the top's in the clock plan
+# (flow/clock_plan_top.tcl): in R33 they ended about 80 ps before the top's on
+# the global routes. There, at SS, 90 paths into the slices' inputs missed
+# setup (to -220 ps) and 226 more had less than 60 ps of slack, against 16
+# paths from the slices' outputs that missed (to -100 ps) and 28 more under
+# 60 ps.
+TOP_SLICE_CLOCK_OFFSET := 60
+
 # The result output registers stay on the balanced tree. Sign-off counts the
 # lookup_res budget from the registers' mean arrival, against which an early
 # branch needs about 450 ps of hold delay on every output (run R12).
 $(TOP)/5_cts.odb: $(TOP)/5_cts.sum
-	$(call run,5_cts,env $(TOP_ENV) CLOCK_PLAN=flow/clock_plan_top.tcl \
+	$(call run,5_cts,env $(TOP_ENV) CLOCK_PLAN=flow/clock_plan_top.tcl SLICE_CLOCK_OFFSET=$(TOP_SLICE_CLOCK_OFFSET) \
 	  SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" \
 	  SLICE_LATENCY=$(VIEWS_EARLY)/corr_slice_slow.clock $(OPENROAD) flow/cts.tcl)
 	@cat $(TOP)/reports/cts_summary.txt

@@ -408,7 +408,14 @@ proc clock_plan_after {} {
   dict for {tag load} $loads {
     delay_loads $load "dict get \[group_arrivals_ps\] $tag" $target $tag
   }
-  delay_loads clkbuf_slices/A {expr {[slice_pins_ps] + $::slice_latency_ps}} $target slices
+  # SLICE_CLOCK_OFFSET (ps, default 0) sets the slices' registers that much
+  # after the top's. In R33 the slices' pins came out at 408 ps at SS after the
+  # tree against the 449.5 ps that this plan measured, and the top's registers
+  # rose from a mean of 754 ps after the tree to 788 ps on the global routes,
+  # so the slices' registers ended about 80 ps before the top's, and the top's
+  # inputs into the slices were its worst paths after the lookup copies.
+  set slice_offset [expr {[info exists ::env(SLICE_CLOCK_OFFSET)] ? $::env(SLICE_CLOCK_OFFSET) : 0}]
+  delay_loads clkbuf_slices/A {expr {[slice_pins_ps] + $::slice_latency_ps}} [expr {$target + $slice_offset}] slices
   dict for {tag arrival} [group_arrivals_ps ff] {
     utl::report [format "clock plan: %s registers at %.1f ps at FF" $tag $arrival]
   }
