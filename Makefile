@@ -306,8 +306,8 @@ $(TOP)/5_cts.sum: flow/cts.tcl flow/common.tcl flow/scan_restitch.tcl flow/clock
 
 # The slices' registers are set 60 ps after the top's in the clock plan
 # (flow/clock_plan_top.tcl): in R33 they ended about 80 ps before the top's on
-# the global routes. There, at SS, 90 paths into the slices' inputs missed
-# setup (to -220 ps) and 226 more had less than 60 ps of slack, against 16
+# the global routes. There, at SS, 91 paths into the slices' inputs missed
+# setup (to -220 ps, and one at -580 ps) and 226 more had less than 60 ps of slack, against 16
 # paths from the slices' outputs that missed (to -100 ps) and 28 more under
 # 60 ps.
 TOP_SLICE_CLOCK_OFFSET := 60

@@ -369,3 +369,36 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      -
      -
      - `r16_top_mutants.rst`
+   * - R33
+     - 16fdb8f (RTL, placement), aa7f6bb (global route on)
+     - jarrah_corr
+     - global route (stopped there: overflow, and the copies' path)
+     - -356.8 (global routes; -131.7 on the estimate after the tree)
+     - -31,849
+     - -36.9
+     - 4,094 after ten passes
+     - not run
+     - 185,864 um2, 76%
+     - `r17_top_r33.rst`
+   * - R34
+     - 16fdb8f, clean checkout
+     - corr_slice
+     - GDS and sign-off (OPEN: mutants, port skew), the same layout as R16 bit for bit
+     - +5.2 (extracted, after the ECO)
+     - 0.0
+     - +0.2
+     - 0
+     - 0
+     - 12,977 um2, 58%
+     - `r18_slice_clean.rst`
+   * - R35
+     - 4962b90
+     - jarrah_corr
+     - global route (stopped there: one long net at -763 ps, overflow)
+     - -763.4 (global routes; -130.3 on the estimate after the tree)
+     - -49,413
+     - +6.7
+     - 3,387 after ten passes
+     - not run
+     - 185,569 um2, 76%
+     - `r17_top_r33.rst`

@@ -10,7 +10,7 @@ The picture is the routed slice of run R16 (commit c6b4747 and the ECO stage of 
 
 The second picture is the routed top of run R30 (commit 43cfff9) on its outline of 540.756 x 450.9 um, cells only: the eight slices (blue) in two rows, the west notch with the ingress logic, the strip along the south edge with the column registers under the south row and the result path narrowing to the result pins, and the middle channel with the north row's relay buffers below its pins.
 
-The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top went from placement to GDS for the first time in R30 (commit 43cfff9), and its first full sign-off run, on R30's layout with the configuration of commit ce3e6ae, ends `SIGNOFF OPEN jarrah_corr (not signed off): 21 passed; open: crossings, routing, drc, lvs, slack, clocks, electrical, levels` (runs/r15_top_r31.rst). Run R31 (commits 7cfd9e4 and eeffdf5) takes the placer's buffer chains off the relayed outputs, estimates the top's wires at the ratio that R30's extraction showed, and repairs hold with a margin: its global route has 1,360 gcells over capacity against R30's 2,127 and misses setup by 330 ps on the global routes against R30's 559 (runs/r15_top_r31.rst).
+The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice is routed without a marker, has a GDS, and has had full sign-off runs (R16). The top went from placement to GDS for the first time in R30 (commit 43cfff9), and its first full sign-off run, on R30's layout with the configuration of commit ce3e6ae, ends `SIGNOFF OPEN jarrah_corr (not signed off): 21 passed; open: crossings, routing, drc, lvs, slack, clocks, electrical, levels` (runs/r15_top_r31.rst). Run R31 (commits 7cfd9e4 and eeffdf5) takes the placer's buffer chains off the relayed outputs, estimates the top's wires at the ratio that R30's extraction showed, and repairs hold with a margin: its global route has 1,360 gcells over capacity against R30's 2,127 and misses setup by 330 ps on the global routes against R30's 559 (runs/r15_top_r31.rst). R33 and R35 (runs/r17_top_r33.rst) answer R31's worst paths in the RTL: a relay register on each slice's `build_done`, placed below the slice's output, and a registered stall for the stall counter take both out of the worst paths; a third change, per-slice copies of the lookup fields, only moved its path and was taken out again. R35, with the copies out and the slices' clock set 60 ps after the top's, meets hold on the global routes for the first time but misses setup by 763 ps on one long net into `u_slice_7`, with 3,387 gcells over capacity; neither run was routed further. R34 (runs/r18_slice_clean.rst) rebuilt the slice from a clean checkout: the same layout as R16 bit for bit, and the same sign-off verdict.
 
 ## Targets
 
@@ -25,17 +25,17 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (final commit) | met, in CI |
 | Mutants | 85% and 70% caught | top 26 of 30 and 18 of 20 (top's full sign-off run on R30's configuration); slice 24 of 30 and 17 of 20 (R18). No input at the top's ports reaches any of the survivors at either level (runs/r9_slice_mutants.rst, runs/r16_top_mutants.rst) | top met; slice open, in signoff/pending |
 | Slice size | 26,000 cells planned, 52,000 locked | 34,010 at synthesis | over plan, corrected in the specification |
-| Top size | 14,000 cells planned, 28,000 locked | 21,444 at synthesis (final commit) | over plan, corrected in the specification |
+| Top size | 14,000 cells planned, 28,000 locked | 21,445 at synthesis (final commit) | over plan, corrected in the specification |
 | Slice utilization | 53% at the start | 53.0% (R16) | met |
 | Top channels | at most 12 um | 11.90 um between slices, 11.97 um between rows (R19) | met |
 | Slice setup and hold at SS/FF, extracted | met | +5.2 ps setup and +0.2 ps hold after the ECO stage (R16) | met (sign-off: slack 36 of 36 items) |
 | Slice detailed route | no violations | 0 markers after five passes (R16) | met |
 | Slice DRC, LVS, IR drop, routing | sign-off | DRC 3 of 3, LVS 7 of 7, routing 6 of 6, IR drop 0.44% on VDD and 0.64% on VSS against 1.0% (R16 sign-off run) | met |
-| Top setup and hold | met | R30, extracted: -806.6 ps setup at SS (573 of 17,114 endpoints) and -117 ps hold (shift, SS) in the full sign-off run. R31 on the global routes: -330.3 ps setup at SS, TNS -70,842, hold -44.5 ps | open |
-| Top global route | no overflow in the strip (DR-10) | 1,360 gcells over capacity after ten passes, 1,072 of them on M6, nearly all within 50 um of the middle channel's west end beside `u_slice_1`'s pins and 2 in the strip (R31; R30: 2,127, R22: 4,053) | open |
+| Top setup and hold | met | R30, extracted: -806.6 ps setup at SS (573 of 17,114 endpoints) and -117 ps hold (shift, SS) in the full sign-off run. On the global routes: R31 -330.3 ps setup at SS, TNS -70,842, hold -44.5 ps; R33 -356.8 ps, TNS -31,849, hold -36.9 ps; R35 -763.4 ps (one net into `u_slice_7/lookup_valid`), TNS -49,413, hold +6.7 ps | open |
+| Top global route | no overflow in the strip (DR-10) | R31: 1,360 gcells over capacity after ten passes, 1,072 of them on M6, nearly all within 50 um of the middle channel's west end beside `u_slice_1`'s pins and 2 in the strip (R30: 2,127, R22: 4,053). R33: 4,094, in and beside the middle channel between x 50 and 250 um, 3 in the strip. R35: 3,387, nearly all at the middle channel's west end as in R31. | open |
 | Top detailed route and DRC | no violations | 2,325 markers after four passes (R30); the DRC deck finds 189 markers in 13 rules that stock blocks do not break, at those markers (R30's full sign-off run) | open |
 | SLVT share | at most 35% of cells | 5.1% slice (R16), 14.1% top routed (R30) | met |
-| Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the routed slice (R16); on the routed top of R30 and the placed top of R31 12 of 13 items pass, and chain 19 ends on a reset synchronizer's first stage; with the stitch of commit cbc07f6, R31's global placement passes 13 of 13 | open for the top |
+| Keep-out, pin sides, layers | specification's floorplan | floorplan check passes on the routed slice (R16); on the routed top of R30 and the placed top of R31 12 of 13 items pass, and chain 19 ends on a reset synchronizer's first stage; with the stitch of commit cbc07f6, R31's global placement and R33's placement pass 13 of 13 | open for the top until a routed top passes |
 | Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16); top with all eight routed slices, 20 chains and 59,951 scan flops flushed on the routed top of R30 | met |
 | Four-state reset | no unknown control output | none unknown | met |
 | Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 98 ps and 343 ps at SS on the routed slice (R16); top registers 693 to 816 ps at SS on the routed top (R30) | open, in signoff/pending |
@@ -91,8 +91,10 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 
 ## Open items
 
-- The top is routed but not closed. In R30 (runs/r14_top_r30.rst) four detailed-route passes left 2,325 markers, setup missed by 807 ps on the extracted parasitics and 3,550 pins broke the 320 ps slew limit. Reading R30's database showed three causes (runs/r15_top_r31.rst): the first relays on the north row's outputs were the placer's BUFx3, the placer's buffer chains stayed on the relayed nets beyond the second relay and led them back up to the middle channel, and the placement estimate gave the long nets only about two thirds of their extracted capacitance, so the repairs left them weak. R31 mends all three and repairs hold with a 70 ps margin on the estimate. Its global route has 1,360 gcells over capacity (R30: 2,127), nearly all at the middle channel's west end beside `u_slice_1`'s pins, and misses setup by 330.3 ps on the global routes (R30: 558.6). Its detailed route left 11,700 markers after two passes (R30: 8,591), most of them in the strip where the result path narrows to the result pins, and had not finished when these figures were committed.
-- The worst paths left in R31 call for RTL changes, which the RTL freeze allows with these report lines: `u_slice_7/build_done` into `u_row_sequencer.build_done_q[7]_reg` (-330.3 ps), the stall counter (`stall_count[22]_reg/D` -272.5 ps) and the dispatch into the north row's slices (`u_slice_1/lookup_pixel[3]` -291.1 ps). The first two need a register each; the third runs from a late leaf of the top's tree into slices whose registers sit about 120 ps earlier.
+- The top is routed but not closed. In R30 (runs/r14_top_r30.rst) four detailed-route passes left 2,325 markers, setup missed by 807 ps on the extracted parasitics and 3,550 pins broke the 320 ps slew limit. Reading R30's database showed three causes (runs/r15_top_r31.rst): the first relays on the north row's outputs were the placer's BUFx3, the placer's buffer chains stayed on the relayed nets beyond the second relay and led them back up to the middle channel, and the placement estimate gave the long nets only about two thirds of their extracted capacitance, so the repairs left them weak. R31 mends all three and repairs hold with a 70 ps margin on the estimate. Its global route has 1,360 gcells over capacity (R30: 2,127), nearly all at the middle channel's west end beside `u_slice_1`'s pins, and misses setup by 330.3 ps on the global routes (R30: 558.6). Its detailed route left 11,700 markers after two passes (R30: 8,591), most of them in the strip where the result path narrows to the result pins; it stopped there, unfinished, when its working session ended.
+- R31's worst paths led to three RTL changes after the freeze, each with its report line in the specification (section RTL freeze). The relay register on `build_done` and the registered stall took their paths out of the 200 worst endpoints on R33's global routes. The per-slice copies of the lookup fields only moved the dispatch path ahead of the copies (-356.8 ps from the `lookup_req_valid` port) and were taken out again in R35. The dispatch into the north row's slices, and the top's other inputs into the slices (`left_wr_data`, `bcast_data`, `lookup_valid`, to -165 ps on R33's global routes), still run several hundred microns from registers on the top's tree into slices whose registers are clocked about 108 ps before the top's mean (R30, the project's clock-tree script). What the next run needs is listed at the end of runs/r17_top_r33.rst.
+- R33 stopped after the global route: three times R31's overflow, in and beside the middle channel, and no better worst path. Its global route also showed two traps of the router, both mended in the flow: dropping the clock rule from one clock net at a time (four nets in 52 minutes), and a failure when the setup repair took a buffer out with the router in incremental mode (runs/r17_top_r33.rst).
+- `make signoff` from a clean checkout: the slice's half ran in R34 (commit 16fdb8f) and rebuilt R16's layout bit for bit, with the same sign-off verdict. The top's half has not run from a clean checkout: the top's flow (about an hour of global route and about an hour for each detailed-route pass) takes longer than one working session, so it has been built stage by stage on kept build folders.
 - The top's first full sign-off run (R30's layout, the configuration of commit ce3e6ae) passes 21 groups, among them the bench, coverage, gatesim, mutants, equivalence, RTL, structure, grid, IR drop and power, and is open on crossings (chain 19 ends on a reset synchronizer's first stage; commit cbc07f6 mends the stitch, after R31 was placed), routing (the 2,325 markers), DRC (189 markers in 13 rules at those markers), LVS (65 shorts at those markers, VDD to VSS among them), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins) and levels (the slice's own run is open). All are in signoff/pending.
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 693 and 816 ps at SS against 550 on the routed top (R30), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps. On R31's global routes they lie between 724 and 894 ps.
