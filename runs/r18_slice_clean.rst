@@ -16,4 +16,4 @@ The sign-off run on the rebuilt slice took 26 minutes and ends as R16's did:
 
 Its open items are the two on the pending list: port skew (57.3 ps at SS against 45.5, and 46.2 ps at TT) and the slice's mutants (24 of 30). Setup +5.2 ps and hold +0.2 ps on the extracted parasitics, 0 DRC markers in the judged rules, LVS 7 of 7, IR drop 2 of 2.
 
-The top's half of `make signoff` from a clean checkout has not run: the top's flow takes longer than a working session (R31: about an hour of global route and about an hour for each of the four detailed-route passes), so its stages have so far been run one after another on kept build folders.
+The top's half of `make signoff` from a clean checkout has not run: the top's flow takes about six hours (R31: an hour of global route, about an hour for each of four detailed-route passes, and the stages before), so its stages have so far been run one after another on kept build folders.

@@ -91,10 +91,10 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 
 ## Open items
 
-- The top is routed but not closed. In R30 (runs/r14_top_r30.rst) four detailed-route passes left 2,325 markers, setup missed by 807 ps on the extracted parasitics and 3,550 pins broke the 320 ps slew limit. Reading R30's database showed three causes (runs/r15_top_r31.rst): the first relays on the north row's outputs were the placer's BUFx3, the placer's buffer chains stayed on the relayed nets beyond the second relay and led them back up to the middle channel, and the placement estimate gave the long nets only about two thirds of their extracted capacitance, so the repairs left them weak. R31 mends all three and repairs hold with a 70 ps margin on the estimate. Its global route has 1,360 gcells over capacity (R30: 2,127), nearly all at the middle channel's west end beside `u_slice_1`'s pins, and misses setup by 330.3 ps on the global routes (R30: 558.6). Its detailed route left 11,700 markers after two passes (R30: 8,591), most of them in the strip where the result path narrows to the result pins; it stopped there, unfinished, when its working session ended.
+- The top is routed but not closed. In R30 (runs/r14_top_r30.rst) four detailed-route passes left 2,325 markers, setup missed by 807 ps on the extracted parasitics and 3,550 pins broke the 320 ps slew limit. Reading R30's database showed three causes (runs/r15_top_r31.rst): the first relays on the north row's outputs were the placer's BUFx3, the placer's buffer chains stayed on the relayed nets beyond the second relay and led them back up to the middle channel, and the placement estimate gave the long nets only about two thirds of their extracted capacitance, so the repairs left them weak. R31 mends all three and repairs hold with a 70 ps margin on the estimate. Its global route has 1,360 gcells over capacity (R30: 2,127), nearly all at the middle channel's west end beside `u_slice_1`'s pins, and misses setup by 330.3 ps on the global routes (R30: 558.6). Its detailed route left 11,700 markers after two passes (R30: 8,591), most of them in the strip where the result path narrows to the result pins; it was stopped there, unfinished.
 - R31's worst paths led to three RTL changes after the freeze, each with its report line in the specification (section RTL freeze). The relay register on `build_done` and the registered stall took their paths out of the 200 worst endpoints on R33's global routes. The per-slice copies of the lookup fields only moved the dispatch path ahead of the copies (-356.8 ps from the `lookup_req_valid` port) and were taken out again in R35. The dispatch into the north row's slices, and the top's other inputs into the slices (`left_wr_data`, `bcast_data`, `lookup_valid`, to -165 ps on R33's global routes), still run several hundred microns from registers on the top's tree into slices whose registers are clocked about 108 ps before the top's mean (R30, the project's clock-tree script). What the next run needs is listed at the end of runs/r17_top_r33.rst.
 - R33 stopped after the global route: three times R31's overflow, in and beside the middle channel, and no better worst path. Its global route also showed two traps of the router, both mended in the flow: dropping the clock rule from one clock net at a time (four nets in 52 minutes), and a failure when the setup repair took a buffer out with the router in incremental mode (runs/r17_top_r33.rst).
-- `make signoff` from a clean checkout: the slice's half ran in R34 (commit 16fdb8f) and rebuilt R16's layout bit for bit, with the same sign-off verdict. The top's half has not run from a clean checkout: the top's flow (about an hour of global route and about an hour for each detailed-route pass) takes longer than one working session, so it has been built stage by stage on kept build folders.
+- `make signoff` from a clean checkout: the slice's half ran in R34 (commit 16fdb8f) and rebuilt R16's layout bit for bit, with the same sign-off verdict. The top's half has not run from a clean checkout: the top's flow takes about six hours (R31: an hour of global route, about an hour for each of four detailed-route passes, and the stages before), so it has been built stage by stage on kept build folders.
 - The top's first full sign-off run (R30's layout, the configuration of commit ce3e6ae) passes 21 groups, among them the bench, coverage, gatesim, mutants, equivalence, RTL, structure, grid, IR drop and power, and is open on crossings (chain 19 ends on a reset synchronizer's first stage; commit cbc07f6 mends the stitch, after R31 was placed), routing (the 2,325 markers), DRC (189 markers in 13 rules at those markers), LVS (65 shorts at those markers, VDD to VSS among them), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins) and levels (the slice's own run is open). All are in signoff/pending.
 - The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 693 and 816 ps at SS against 550 on the routed top (R30), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps. On R31's global routes they lie between 724 and 894 ps.
