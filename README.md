@@ -23,7 +23,7 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Row build | at most 16,384 cycles | 15,104 (R1) | met |
 | Bench | every run passes | every run passes on the RTL of the final commit, in gate simulation of the slice (R16) and of the top, on its synthesized and R30's final netlist (20 of 20 in the top's full sign-off run) | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (final commit) | met, in CI |
-| Mutants | 85% and 70% caught | top 26 of 30 and 18 of 20 (top's full sign-off run on R30's configuration); slice 24 of 30 and 17 of 20 (R18). No input at the top's ports reaches any of the survivors at either level (runs/r9_slice_mutants.rst, runs/r16_top_mutants.rst) | top met; slice open, in signoff/pending |
+| Mutants | 85% and 70% caught | top 26 of 30 and 18 of 20 (top's full sign-off run on R30's configuration); slice 26 of 30 and 18 of 20 with the slice-level testbench, 24 of 30 and 17 of 20 with the top-level bench alone (R18). No input at the ports reaches any of the survivors at either level (runs/r9_slice_mutants.rst, runs/r16_top_mutants.rst, runs/r20_slice_bench.rst) | top met; slice met, but not at a release, where only the design's own bench counts |
 | Slice size | 26,000 cells planned, 52,000 locked | 34,010 at synthesis | over plan, corrected in the specification |
 | Top size | 14,000 cells planned, 28,000 locked | 21,445 at synthesis (final commit) | over plan, corrected in the specification |
 | Slice utilization | 53% at the start | 53.0% (R16) | met |
@@ -46,7 +46,7 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 |---|---|
 | doc/ | the specification, its floorplan and clocking part, the interface, the design review table |
 | rtl/ | SystemVerilog of both levels, one module per file |
-| tb/ | the top-level testbench, the four-state and scan-flush benches |
+| tb/ | the top-level testbench, the slice-level testbench, the four-state and scan-flush benches |
 | model/ | the Python reference model, its tests, the vector generator, the Murphi models |
 | tests/cases/ | vectors written by the reference model's generator |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
@@ -96,9 +96,9 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 - R33 stopped after the global route: three times R31's overflow, in and beside the middle channel, and no better worst path. Its global route also showed two traps of the router, both mended in the flow: dropping the clock rule from one clock net at a time (four nets in 52 minutes), and a failure when the setup repair took a buffer out with the router in incremental mode (runs/r17_top_r33.rst).
 - `make signoff` from a clean checkout: the slice's half ran in R34 (commit 16fdb8f) and rebuilt R16's layout bit for bit, with the same sign-off verdict. The top's half has not run from a clean checkout: the top's flow takes about six hours (R31: an hour of global route, about an hour for each of four detailed-route passes, and the stages before), so it has been built stage by stage on kept build folders.
 - The top's first full sign-off run (R30's layout, the configuration of commit ce3e6ae) passes 21 groups, among them the bench, coverage, gatesim, mutants, equivalence, RTL, structure, grid, IR drop and power, and is open on crossings (chain 19 ends on a reset synchronizer's first stage; commit cbc07f6 mends the stitch, after R31 was placed), routing (the 2,325 markers), DRC (189 markers in 13 rules at those markers), LVS (65 shorts at those markers, VDD to VSS among them), slack, electrical, clocks (port skew 61 ps against 45.5, clock slew 94 ps against 60 on five pins) and levels (the slice's own run is open). All are in signoff/pending.
-- The slice misses two sign-off items (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5, and the bench catches 24 of 30 of the slice's mutants against 85%. Both are in signoff/pending. The first needs the clock plan to pull the left-feature write registers towards the mean. For the second, R18 found that no input at the top's ports reaches any of the six survivors (runs/r9_slice_mutants.rst), so the slice's draw stays short with the top-level bench.
+- The slice misses one sign-off item (R16): port registers lie up to 57 ps from the registers' mean at SS against 45.5. It is in signoff/pending, and needs the clock plan to pull the left-feature write registers towards the mean. The top-level bench catches only 24 of 30 of the slice's mutants, because no input at the top's ports reaches the six survivors (runs/r9_slice_mutants.rst). The slice-level testbench, an extra bench of the slice, brings the draw to 26 of 30 (runs/r20_slice_bench.rst), but a release counts the design's own bench alone.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 98 ps against 50 and insertion up to 343 ps against 300 (R16, routed); the top's registers lie between 693 and 816 ps at SS against 550 on the routed top (R30), because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps. On R31's global routes they lie between 724 and 894 ps.
 - Flat timing (scripts/flat_timing.sh) ran on R30's extracted parasitics over the top and all eight slices, in both modes at SS, TT and FF, and fails: func setup -802.5 ps at SS, func hold -35.4 ps at FF and shift hold -110.2 ps at SS. The causes are those of the top's own timing above.
 - The scan flush passes on the routed slice of R16 (2 chains of 3,289 flops) and on the routed top of R30 with the eight routed slices (20 chains, 59,951 flops).
 - The project's clock-tree script on the routed top of R30 reports core_clk insertion 569 to 676 ps at SS with 107 ps of skew at 6,669 sinks (58 ps at FF), cfg_clk 164 ps after core_clk, and the slices' registers 108 ps before the top's mean: it fails, as signoff/pending lists.
-- Six mutants survive the top's bench (four of the 30 and two of the 20 control mutants). Each was run through all ten bench runs from two start states with its ports compared to the design's, and none can be reached from the ports within the bench's limits (runs/r16_top_mutants.rst). The slice's six survivors lie in the bank controller's write queue, the broadcast's row start and the window aligner's valid, where the top never drives them (R18).
+- Six mutants survive the top's bench (four of the 30 and two of the 20 control mutants). Each was run through all ten bench runs from two start states with its ports compared to the design's, and none can be reached from the ports within the bench's limits (runs/r16_top_mutants.rst). With the slice-level testbench the slice keeps six survivors, in the bank controller's write queue and zero fill and the window aligner's valid, which no sequence at the slice's ports reaches (runs/r20_slice_bench.rst).
