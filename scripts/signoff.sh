@@ -16,8 +16,10 @@ signoff_level() {
 }
 
 # Layout
+# The top's flow reads only the slice's slow and fast views, and its sign-off
+# the typical one as well, so all three are made here.
 step slice-gds make gds
-step top-gds make gds-top
+step top-gds make gds-top views
 
 # Sign-off command, slice first
 step slice-signoff signoff_level corr_slice
