@@ -63,7 +63,7 @@ Severity is high for wrong results or a missed target, medium for a failure in a
      - A 30 um south strip carries about 1,150 horizontal nets at its busiest cut against about 820 usable tracks.
      - Medium
      - A 45 um south strip, with about 1,230 usable tracks.
-     - The top's global route congestion map (runs R15 and R17): not met. Synthesis first merged the column ORs so that 1,728 collection nets crossed the strip, which the RTL now prevents; the overflow over the south-row slices came from cells in the channels and from the router closing M7 over the slices, both removed in R19. After ten passes 3,256 gcells stay over capacity, in the middle channel and the strip (runs/r10_top_r19.rst, runs/r11_top_r20.rst). Run R30 (runs/r14_top_r30.rst): 11 gcells over capacity in the strip, and 2,116 at the middle channel and just over the south row beside it; the strip carries the north row's jogs, as DR-10 planned, since the relay buffers keep them out of the channel. Run R31 (runs/r15_top_r31.rst): 2 units of overflow in the strip and 1,360 gcells over capacity in all, nearly all within 50 um of the middle channel's west end beside `u_slice_1`'s pins. Run R33 (runs/r17_top_r33.rst): 4,094 gcells over capacity, in and beside the middle channel between x 50 and 250 um, and 3 in the strip. Run R35 (same record): 3,387, nearly all in and beside the middle channel between x 50 and 100 um, as in R31, and none in the strip
+     - The top's global route congestion map (runs R15 and R17): not met. Synthesis first merged the column ORs so that 1,728 collection nets crossed the strip, which the RTL now prevents; the overflow over the south-row slices came from cells in the channels and from the router closing M7 over the slices, both removed in R19. After ten passes 3,256 gcells stay over capacity, in the middle channel and the strip (runs/r10_top_r19.rst, runs/r11_top_r20.rst). Run R30 (runs/r14_top_r30.rst): 11 gcells over capacity in the strip, and 2,116 at the middle channel and just over the south row beside it; the strip carries the north row's jogs, as DR-10 planned, since the relay buffers keep them out of the channel. Run R31 (runs/r15_top_r31.rst): 2 units of overflow in the strip and 1,360 gcells over capacity in all, nearly all within 50 um of the middle channel's west end beside `u_slice_1`'s pins. Run R33 (runs/r17_top_r33.rst): 4,094 gcells over capacity, in and beside the middle channel between x 50 and 250 um, and 3 in the strip. Run R35 (same record): 3,387, nearly all in and beside the middle channel between x 50 and 100 um, as in R31, and none in the strip. Run R36 (runs/r19_top_clean.rst), R35 routed: none in the strip on the global routes, but 1,209 of the detailed route's 4,313 markers lie in the strip between x 200 and 300 um by the result pins
    * - DR-11
      - The interpolator stage at edge 6 does a 17-bit subtraction and a 17 x 7 multiply, about 800 ps at SS.
      - Medium

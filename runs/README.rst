@@ -402,3 +402,47 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - not run
      - 185,569 um2, 76%
      - `r17_top_r33.rst`
+   * - R36
+     - 1ef85e6, clean checkout (sign-off run at b83878f)
+     - jarrah_corr
+     - GDS and full sign-off (OPEN on seven groups), on R34's slice
+     - -662.8 (extracted; -763.4 on the global routes, as R35)
+     - -65,066 (flow), -19,480 (sign-off)
+     - -78.7 (func, FF); -136.8 (shift, SS)
+     - 3,387 after ten passes
+     - 4,138 markers after four passes; DRC deck 320 markers in 16 judged rules
+     - 185,569 um2, 76%
+     - `r19_top_clean.rst`
+   * - R37
+     - 1ef85e6, R35's clock tree
+     - jarrah_corr
+     - global route with twenty overflow passes (stopped before the repairs)
+     -
+     -
+     -
+     - 3,125 after twenty passes
+     - not run
+     -
+     - `r19_top_clean.rst`
+   * - R38
+     - f78f711 (working tree)
+     - corr_slice
+     - bench, coverage and mutants with the slice-level testbench: 26 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r20_slice_bench.rst`
+   * - R39
+     - f78f711, R34's layout
+     - corr_slice
+     - full sign-off with the slice-level testbench (OPEN: port skew)
+     - +5.2 (extracted, after the ECO)
+     - 0.0
+     - +0.2
+     - 0
+     - 0
+     - 12,977 um2, 58%
+     - `r19_top_clean.rst`

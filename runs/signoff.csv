@@ -17,16 +17,16 @@ corr_slice,wire_length_um,340154
 jarrah_corr,bench_lookup_idle_cycles,0
 jarrah_corr,bench_lookup_latency_max,14
 jarrah_corr,bench_row_build_cycles,15104
-jarrah_corr,cell_area_um2,5360.98
+jarrah_corr,cell_area_um2,7072.03
 jarrah_corr,core_area_um2,243535
 jarrah_corr,die_area_um2,243827
 jarrah_corr,excepted_endpoints,4
 jarrah_corr,exceptions,8
-jarrah_corr,hold_slack_ns,-0.117091
+jarrah_corr,hold_slack_ns,-0.136773
 jarrah_corr,max_delays_ns,2.727
 jarrah_corr,period_ns,0.909
-jarrah_corr,power_mw,366.932
-jarrah_corr,setup_slack_ns,-0.80662
-jarrah_corr,synth_cells,21444
-jarrah_corr,timed_endpoints,35538
-jarrah_corr,wire_length_um,1.68119e+06
+jarrah_corr,power_mw,367.54
+jarrah_corr,setup_slack_ns,-0.662811
+jarrah_corr,synth_cells,21445
+jarrah_corr,timed_endpoints,35574
+jarrah_corr,wire_length_um,1.69883e+06
