@@ -92,7 +92,7 @@ Each stage waits on a checksum of its inputs, so a stage runs again only when th
 ## Open items
 
 - The top is routed but not closed. R36 (runs/r19_top_clean.rst) misses setup by 662.8 ps at SS on its extracted parasitics, with 361 of 17,132 endpoints failing, against R30's 806.6 ps and 573. The worst paths are the dispatch into the north row's slices: `lookup_valid` and the lookup fields leave one head register and the dispatch check in the strip and cross the middle channel's overflow, where one buffer drives `u_slice_7/lookup_valid`'s net with 1.61 ns of slew, and the lookup fields' registers are clocked up to 494 ps after the north slices' pins. Hold misses by 78.7 ps at FF on the request port into the queue's tail, and by 136.8 ps in shift mode on the reset input. 2,152 pins break the 320 ps slew limit, on nets detoured round the overflow.
-- The middle channel's west end is the top's routing problem. R35 and R36 leave 3,387 gcells over capacity on their global routes, 2,061 of the report's 2,780 entries in gcells with no horizontal capacity, nearly all on the nets of `u_slice_1`'s result pins that jog west in and under the channel to their second relays. Twenty overflow passes (R37) move it east without removing it. The detailed route leaves 4,138 markers there and in the strip by the result pins, and the traced GDS has 98 shorts (VDD to VSS among them). The relay script spreads the second relays over the whole north slice's width, and the next run has to place them over the facing slice's span and take the jog in the strip.
+- The middle channel's west end is the top's routing problem. R35 and R36 leave 3,387 gcells over capacity on their global routes, 2,061 of the report's 2,780 entries in gcells with no horizontal capacity, most of them on the nets of `u_slice_1`'s result pins that jog west in and under the channel to their second relays. Twenty overflow passes (R37) move it east without removing it. The detailed route leaves 4,138 markers there and in the strip by the result pins, and the traced GDS has 98 shorts (VDD to VSS among them). The relay script spreads the second relays over the whole north slice's width, and the next run has to place them over the facing slice's span and take the jog in the strip.
 - `make signoff` from a clean checkout ran in two halves, since the whole takes about eight hours on 15 cores: the slice's half in R34 (commit 16fdb8f) and the top's half in R36 (commit 1ef85e6, its sign-off run at commit b83878f) on R34's slice build, whose inputs differ from 1ef85e6 only in branches that the slice does not take. The top's half found that `make gds-top` does not make the slice's typical view, which the top's sign-off reads, and `make signoff` now makes it (commit b83878f).
 - The slice misses one sign-off item: port registers lie up to 57 ps from the registers' mean at SS against 45.5 (R39, as in R16). It is in signoff/pending, and needs the clock plan to pull the left-feature write registers towards the mean. Its mutants pass with the slice-level testbench (26 of 30, R38 and R39), which reaches three survivors that the top's ports cannot (runs/r20_slice_bench.rst); a release counts the design's own bench alone, where the slice stays at 24 of 30.
 - The clock trees miss the project's limits (signoff/pending): slice register skew 94 ps against 50 (R34, routed); top core_clk insertion 599 to 676 ps at SS against 550 with 77 ps of skew, because the slices' spine reaches their pins at about 450 ps and the slice adds about 285 ps, port registers up to 97 ps from the mean against 45.5, and clock slew 121 ps at TT on 13 pins against 60 (R36).
