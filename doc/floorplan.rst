@@ -285,7 +285,7 @@ Inside a slice the tree starts at the `core_clk` pin in the middle of the south 
 
 The left-feature pair stands from the middle of the slice to its north edge, so the plain registers north of it lie in two channels, one on each side. Each channel gets a branch buffer of its own, and the tree builder makes a tree for each. On one register tree with the rest, the builder's branch points for these registers ended below the pair, and the registers came up to 57 ps after the mean at SS (run R34). After the trees the flow takes out the builder's own delay buffers and balances the branches itself: each clock gate, each north branch and the plain registers' tree. The latest branch sets the target, and every other one gets a chain of BUFx2 cells (about 20 ps each) ahead of it until its registers' mean arrival at SS lies within 15 ps of the target. The SRAM buffers hang inside these trees and are balanced to the same target afterwards. On the routed slice of run R54 this leaves the registers within 37 ps of each other at SS and the port registers within 12 ps of the mean.
 
-The project's clock-tree script holds each tree at SS and FF to a register skew of at most 50 ps, an insertion delay at SS of at most 300 ps in a slice and 550 ps for the top's own registers, and a clock-pin slew of at most 60 ps. The slice's limits leave about 50 ps over the plan's 250 ps for the SRAM branches, and the top's cover its longer trunks to the far slices.
+The project's clock-tree script holds each tree at SS and FF to a register skew of at most 50 ps, an insertion delay at SS of at most 300 ps in a slice and 550 ps for the top's own registers, and a clock-pin slew of at most 60 ps. The slice's limits leave about 50 ps over the plan's 250 ps for the SRAM branches, and the top's cover its longer trunks to the far slices. On a routed database the script extracts the parasitics with the final stage's rules, writes them as a SPEF beside its log and times the tree on that file. A clock net that the SPEF leaves unannotated fails the check, because the figures would then come from pin loads alone (75 ps of skew at SS on R54's slice, against 41 ps on its SPEF).
 
 At the top, the slices' clock pins get a spine of their own. A trunk of BUFx12f repeaters, one every 70 um, runs from the clock port east along the middle of the central channel, which all eight slices' clock pins face. Each slice pin has a tap buffer beside the trunk, and the early taps are padded until all eight meet the latest. The farthest pin, that of `u_slice_6`, is about 490 um of wire from the port, and the spine brings the pins to about 317 ps at SS (R47). Until R39 the pins faced two different channels, and a spine of about 630 um along the south strip, up the notch and along the middle channel brought them to about 450 ps. The tree builder's own branch for these pins reached the same mean but spread them over 90 ps (run R14).
 

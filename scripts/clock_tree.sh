@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Clock tree figures of one level at the slow and fast corners
-# Usage: scripts/clock_tree.sh corr_slice|jarrah_corr   (ODB names another database)
+# Usage: scripts/clock_tree.sh corr_slice|jarrah_corr
+# ODB names another database, SPEF the parasitics of a routed one
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -36,14 +37,20 @@ for corner in SS FF; do
     status=1
     continue
   fi
-  ODB=$odb CORNER=$corner SLICE_LIB=$slice_lib SLICE_CLOCK=$slice_clock timeout 1200 \
+  ODB=$odb CORNER=$corner OUT=$out SLICE_LIB=$slice_lib SLICE_CLOCK=$slice_clock timeout 1200 \
     openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > "$out/$corner.log" 2>&1
   corner_status=$?
   if grep -q "^CLOCK $corner " "$out/$corner.log"; then
     sed -n "/^CLOCK $corner /,\$p" "$out/$corner.log"
   else
     echo "CLOCK $corner FAIL: no result (see $out/$corner.log)"
+  fi
+
+  # A crash or time-out after the verdict still fails the corner
+  if ! grep -q "^CLOCK $corner PASS" "$out/$corner.log"; then
     corner_status=1
+  elif [[ $corner_status -ne 0 ]]; then
+    echo "CLOCK $corner FAIL: openroad ended with status $corner_status (see $out/$corner.log)"
   fi
   [[ $corner_status -eq 0 ]] || status=1
 done

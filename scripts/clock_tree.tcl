@@ -1,5 +1,6 @@
 # Clock tree figures of one level at one corner
-# Environment: ODB (database with a built tree), CORNER (SS or FF)
+# Environment: ODB (database with a built tree), CORNER (SS or FF), OUT, and
+# optionally SPEF to time a routed database on that file instead of a fresh extraction
 # Each corner runs in a session of its own, because pin properties give the
 # worst over every corner loaded.
 set corner $::env(CORNER)
@@ -77,9 +78,28 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set parasitics extracted
+  # The extraction is written beside the log and read back, because
+  # extract_parasitics alone leaves every driver unannotated in this OpenROAD.
+  set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+  if {$spef eq ""} {
+    set spef $::env(OUT)/$corner.spef
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+  }
+  utl::redirectStringBegin
+  set status [catch {read_spef $spef} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$status} {
+    regexp {\[ERROR [^\n]*} $log message
+    puts "CLOCK $corner FAIL: $design: SPEF not read: $message"
+    exit 1
+  }
+  if {[regexp {WARNING[^\n]*} $log warning]} {
+    puts "CLOCK $corner FAIL: $design: $spef: $warning"
+    exit 1
+  }
+  set parasitics "parasitics from $spef"
 } else {
   source $kit_rc
   set_wire_rc -clock -layer M5
@@ -89,9 +109,11 @@ if {$routed} {
 
 # Clock network pins, walked from each port through buffers and gates
 set network_pins {}
+set clock_drivers {}
 set register_pins {}
 set block_pins {}
 foreach port $tree_ports {
+  lappend clock_drivers $port
   set nets [list [[$block findBTerm $port] getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -104,9 +126,17 @@ foreach port $tree_ports {
         gate {
           if {[$iterm isInputSignal]} {
             foreach output [$inst getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend network_pins "[plain [$inst getName]]/[[$output getMTerm] getName]"
-                lappend nets [$output getNet]
+              set output_net [$output getNet]
+              if {[$output isOutputSignal] && $output_net ne "NULL"} {
+                set driver "[plain [$inst getName]]/[[$output getMTerm] getName]"
+                lappend network_pins $driver
+                lappend nets $output_net
+                # A buffer that drives nothing is left out of the annotation
+                # check, because its net has no wire to extract
+                # (clkspine_channel_6 in R36).
+                if {[llength [$output_net getITerms]] + [llength [$output_net getBTerms]] > 1} {
+                  lappend clock_drivers $driver
+                }
               }
             }
           }
@@ -120,6 +150,37 @@ foreach port $tree_ports {
       }
     }
   }
+}
+
+# Annotation of the clock nets
+if {$routed} {
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set report [utl::redirectStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    puts "CLOCK $corner FAIL: $design: no annotation figures for $spef"
+    exit 1
+  }
+  set listed {}
+  foreach line [split [string trim $report] \n] {
+    if {![string match Found* $line]} {
+      dict set listed [plain [string trim $line]] 1
+    }
+  }
+  set clock_drivers [lsort -unique $clock_drivers]
+  set bare {}
+  foreach driver $clock_drivers {
+    if {[dict exists $listed $driver]} {
+      lappend bare $driver
+    }
+  }
+  if {[llength $bare]} {
+    puts "CLOCK $corner FAIL: $design: [llength $bare] of [llength $clock_drivers] clock nets not fully annotated from $spef ([join [lrange $bare 0 4] {, }])"
+    exit 1
+  }
+  append parasitics [format " on all %d clock nets, %d drivers unannotated" \
+    [llength $clock_drivers] [expr {$unannotated + $partial}]]
 }
 
 # Result output registers sit on their own early branch

@@ -39,7 +39,7 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Keep-out, pin sides, layers | specification's floorplan | the floorplan check passes on the routed slice (R16, R34: 12 of 12), on the routed top of the old floorplan (R36: 13 of 13) and on the central channel's placement (R47: 13 of 13); with the scan ends of R53 it has 14 items and passes all of them on R53's tree. It fails on R36's placement, whose south row is not mirrored, and on R47's, whose slice chains end on their ports | met on R53's tree |
 | Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16, R34); top with all eight routed slices, 20 chains and 59,960 scan flops flushed on the routed top of R36 | met |
 | Four-state reset | no unknown control output | none unknown | met |
-| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 94 ps skew at SS on R34; with the new clock plan 41 ps at SS and 35 ps at FF on the flow's SPEF, insertion 332 ps, and the clock-tree script itself reads 75 ps because its parasitics never reach the timer (R54); top core_clk insertion 599 to 676 ps at SS with 77 ps of skew, and clock slew 121 ps at TT on 13 pins (R36) | open, in signoff/pending |
+| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 41 ps skew at SS and 35 ps at FF, insertion 332 ps, clock slew 100.5 ps on 8 pins (R54); top core_clk insertion 724 to 957 ps at SS with 233 ps of skew, clock slew 239.8 ps at SS on 429 pins (R36, old floorplan) | open, in signoff/pending |
 
 ## Repository
 
@@ -72,7 +72,7 @@ The full sign-off is
 
     make signoff
 
-which builds both levels to GDS, runs `signoff run` on the slice and then on the top, and runs the project's own checks on the final databases: the floorplan check, the four-state reset, the scan flush of every chain, the SLVT share, the clock-tree figures and flat timing over the top and all eight slices. It takes several hours, most of it in detailed routing.
+which builds both levels to GDS, runs `signoff run` on each, and runs the project's own checks on the final databases: the floorplan check, the four-state reset, the scan flush of every chain, the SLVT share, the clock-tree figures and flat timing over the top and all eight slices. One `make -j 3` builds the two levels side by side, so the top's flow starts from the slice's global route and runs beside the slice's detailed route, and the slice's sign-off runs beside the top's detailed route. The top's router waits for the slice's, so the two never share the cores. The project's checks then run beside the top's sign-off. Each stage's log line gives its wall time. It takes several hours, most of it in detailed routing, and has not yet run in one piece in this form.
 
 Other targets:
 
@@ -116,8 +116,8 @@ The integration notes (doc/integration.rst) give what the chip around Jarrah-COR
 - The top's last routed layout (R36, old floorplan) misses setup by 662.8 ps at SS on its extracted parasitics, on the dispatch into the north row's slices across the middle channel's overflow, hold by 78.7 ps at FF on the request port and by 136.8 ps in shift mode on the reset input, and leaves 4,138 routing markers, 98 shorts in the traced GDS (VDD to VSS among them) and 2,152 pins over the slew limit (runs/r19_top_clean.rst).
 - The floorplan was the cause, and the top is re-planned (runs/r26_top_central.rst). The north row's 2,304 result nets had to spread sideways in the 12 um middle channel before crossing the south row, and moving their second relays over the facing slice made it worse (R40: 5,023 gcells over capacity). The south row is now mirrored, both rows' pins face one 45 um central channel with dispatch, collection and both trunks, and a 12 um south strip keeps the result output registers. The change was reviewed first (design review, FR-1 to FR-10). Its global route leaves 10 gcells over capacity at slice corners, and with the strip's registers on a clock branch of their own hold is met on the global routes (R47). Setup still misses by 291.6 ps at SS there: the trunk's left-feature data into the east slices, the request port into the queue 220 um up across the south row, and the core reset into the lookup port's valid and ready. Repaired on the routes' own parasitics, which the small overflow now allows, the setup miss is 71.7 ps (R50). The slices' scan chains now end on top registers beside the west pins (R53). The new floorplan has not been routed in detail, so routing, DRC, LVS and the electrical items stand on R36 in signoff/pending.
 - `make signoff` from a clean checkout ran in two halves, since the whole takes about eight hours on 15 cores: the slice's half in R34 (commit 16fdb8f) and the top's half in R36 (commit 1ef85e6, its sign-off run at commit b83878f) on R34's slice build, whose inputs differ from 1ef85e6 only in branches that the slice does not take. The top's half found that `make gds-top` does not make the slice's typical view, which the top's sign-off reads, and `make signoff` now makes it (commit b83878f).
-- The slice's port skew is closed: its clock plan gives the registers north of the left-feature pair branches of their own and balances every branch itself, and the rebuilt slice passes its own sign-off run (R54: port registers within 11.2 ps of the mean at SS, register skew 37.4 ps, setup +8.3 ps and hold +4.2 ps). The project's clock-tree script still fails on it (75 ps at SS), because its extracted parasitics never reach the timer; on the flow's SPEF the slice's skew is 41 ps at SS and 35 ps at FF, and insertion 332 ps against 300. runs/signoff.csv still holds R39's slice figures, since R54 ran without `--record`.
-- The clock trees miss the project's limits (signoff/pending): slice register skew 94 ps against 50 (R34, routed); top core_clk insertion 599 to 676 ps at SS against 550 with 77 ps of skew, port registers up to 97 ps from the mean against 45.5, and clock slew 121 ps at TT on 13 pins against 60 (R36). In the central channel the slices' spine is about 490 um instead of 630, and the trees meet at about 611 ps at SS (R47), still over 550, since the slice adds 292 ps.
+- The slice's port skew is closed: its clock plan gives the registers north of the left-feature pair branches of their own and balances every branch itself, and the rebuilt slice passes its own sign-off run (R54: port registers within 11.2 ps of the mean at SS, register skew 37.4 ps, setup +8.3 ps and hold +4.2 ps). The project's clock-tree script still fails on it, on insertion (332 ps against 300) and on clock slew (100.5 ps on 8 pins against 60); its skew is 41 ps at SS and 35 ps at FF. Until now that script's extracted parasitics never reached the timer and it read 75 ps; it now times the SPEF that it writes and fails on any unannotated clock net. runs/signoff.csv still holds R39's slice figures, since R54 ran without `--record`.
+- The clock trees miss the project's limits (signoff/pending): slice insertion 332 ps against 300 and clock slew 100.5 ps on 8 pins against 60 (R54, routed); top core_clk insertion 724 to 957 ps at SS against 550 with 233 ps of skew, port registers up to 97 ps from the mean against 45.5, and clock slew 121 ps at TT on 13 pins against 60 (R36). In the central channel the slices' spine is about 490 um instead of 630, and the trees meet at about 611 ps at SS (R47), still over 550, since the slice adds 292 ps.
 - Flat timing (scripts/flat_timing.sh) ran on R36's extracted parasitics over the top and all eight slices, in both modes at SS, TT and FF, in 16 minutes, and fails: func setup -705.8 ps at SS (658 endpoints), func hold -70.0 ps at SS and shift hold -131.8 ps at SS. The causes are those of the top's own timing above.
 - The scan flush passes on the routed slice (2 chains of 3,289 flops) and on the routed top of R36 with the eight routed slices (20 chains, 59,960 flops). The four-state reset and the SLVT share pass at both levels.
 - Six mutants survive the top's bench (four of the 30 and two of the 20 control mutants). Each was run through all ten bench runs from two start states with its ports compared to the design's, and none can be reached from the ports within the bench's limits (runs/r16_top_mutants.rst). The slice's own bench leaves six survivors, in the bank controller's write queue and zero fill and the window aligner's valid, which no sequence at the slice's ports reaches (records of R38 and R44).
