@@ -41,8 +41,9 @@ FORCE:
 # Stage runner: $(call run,LOG,TOOL COMMAND)
 define run
 	@mkdir -p $(@D)/logs
-	@echo "== $(1)"
-	@$(2) > $(@D)/logs/$(1).log 2>&1 || { tail -20 $(@D)/logs/$(1).log; exit 1; }
+	@echo "== $(notdir $(@D)) $(1) from $$(date +%T)"
+	@start=$$(date +%s); $(2) > $(@D)/logs/$(1).log 2>&1 || { tail -20 $(@D)/logs/$(1).log; exit 1; }; \
+	  echo "-- $(notdir $(@D)) $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 # Technology set-up
@@ -342,7 +343,9 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
 $(TOP)/5_2_route.sum: flow/detail_route.tcl $(TOP)/5_1_grt.odb FORCE
 	$(checksum)
 
-$(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
+# Under make -j the top's detailed route waits for the slice's, so that the
+# two routers never share the cores.
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum | $(SLICE)/5_2_route.odb
 	$(call run,5_2_route,env $(TOP_ENV) THREADS=14 END_ITER=$(TOP_ROUTE_PASSES) $(OPENROAD) flow/detail_route.tcl)
 	@cat $(TOP)/reports/5_route_summary.txt
 
@@ -398,6 +401,12 @@ ci:
 # Both levels to GDS, the sign-off command on each and the project's checks
 signoff:
 	scripts/signoff.sh
+
+# The slice's sign-off run, which make signoff starts beside the top's route.
+# Its verdict is read from build/signoff/corr_slice.log.
+.PHONY: signoff-slice
+signoff-slice: $(SLICE)/6_final.gds
+	scripts/signoff_level.sh corr_slice 2
 
 flat-timing:
 	scripts/flat_timing.sh build/signoff/jarrah_corr build/signoff/corr_slice
