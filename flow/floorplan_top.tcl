@@ -222,5 +222,38 @@ if {$index < [llength $anchors]} {
 }
 utl::report "lookup dispatch: [llength $anchors] registers pinned round x [ord::dbu_to_microns $centre_x] um"
 
+# Result-valid register
+# The register behind lookup_res_valid stands in the strip beside its pin,
+# since the output passes an AND with the core reset's enable on the way and
+# has 455 ps outside. Left free, it went to the channel's west end, 300 um from
+# its pin, and the output missed by 391.7 ps after the tree (R50); beside the
+# pin it missed by 181.0 ps (R51). The ready register stays with the dispatch
+# anchors: beside its pin, its input from the queue's full flag missed by
+# 256.7 ps (R51).
+set inst [$block findInst u_result_collect.res_valid_q_reg]
+set bterm [$block findBTerm lookup_res_valid]
+if {$inst eq "NULL" || $bterm eq "NULL"} {
+  error "result-valid register: no u_result_collect.res_valid_q_reg or lookup_res_valid"
+}
+set pin_x [[$bterm getBBox] xMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < 2 * [$box dy] && [$box xMin] < $pin_x && [$box xMax] > $pin_x} {
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + (($pin_x - [$box xMin]) / $site) * $site}]
+    while {![free_at $x [$box yMin] [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]]} {
+      set x [expr {$x + $site}]
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+if {[$inst getPlacementStatus] ne "FIRM"} {
+  error "result-valid register: no row beside lookup_res_valid"
+}
+utl::report "result-valid register at x [ord::dbu_to_microns [lindex [$inst getLocation] 0]] um"
+
 report_design_area
 write_db $out/2_floorplan.odb
