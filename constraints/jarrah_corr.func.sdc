@@ -128,3 +128,23 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pi
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 1818 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins {u_cfg_reset.stage\[0\]_reg/D}]
 set_false_path -hold -from [get_ports cfg_rst_n]
+
+# With test_mode free in the flow, each reset pin also reaches past its
+# synchronizer through the test-mode bypass, to the port enables and the
+# logic behind them. Sign-off's func mode holds test_mode at 0, which takes
+# the bypass away, and its shift mode times it at 10 ns, so the flow gives
+# those paths the shift clock's ten cycles as it does for test_mode itself.
+# Timed at 909 ps, core_rst_n's bypass pulled the lookup ready's logic away
+# from the dispatch (R56: -377 ps at placement).
+if {[info exists ::flow_scan_free]} {
+  foreach {port first} {core_rst_n u_core_reset.stage\[0\]_reg/D cfg_rst_n u_cfg_reset.stage\[0\]_reg/D} {
+    set first_pin [get_pins $first]
+    set bypass [all_outputs]
+    foreach pin [all_registers -data_pins] {
+      if {$pin ne $first_pin} {
+        lappend bypass $pin
+      }
+    }
+    set_multicycle_path -setup 10 -from [get_ports $port] -to $bypass
+  }
+}

@@ -149,10 +149,17 @@ tapcell -distance 25 -tapcell_master $kit_tap -endcap_master $kit_tap \
 # buffer check to the notch, and the loop from the head through the buffer
 # check back to head_valid crossed the south row twice (-160 ps on the
 # placement estimate).
+#
+# The core reset's synchronizer and the two registers behind it join them,
+# since the port enable gates lookup_req_ready, whose value the dispatch
+# reads back. Left free, the synchronizer stood at the west edge, and the
+# enable ran down to the ready output's gate in the strip and from there
+# 220 um up to the queue's head, crossing the south row twice (R55: -146.4 ps
+# after the tree).
 set anchors {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
-  if {[regexp {^(u_lookup_dispatch\.(u_queue|head|busy|ready)|lookup_(buffer|disparity|pixel))} [$inst getName]]} {
+  if {[regexp {^(u_lookup_dispatch\.(u_queue|head|busy|ready)|lookup_(buffer|disparity|pixel)|u_core_reset\.stage|core_rst_(delay|top)_n)} [$inst getName]]} {
     lappend anchors $inst
   }
 }
