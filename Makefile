@@ -256,6 +256,9 @@ TOP_HOLD_SETUP_MARGIN := 100
 # (48,283 markers) and 35 in R30.
 TOP_ROUTE_PASSES := 3
 
+# Threads of the top's detailed route
+TOP_ROUTE_THREADS ?= 14
+
 .PHONY: floorplan-top pdn-top place-top
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
@@ -346,7 +349,7 @@ $(TOP)/5_2_route.sum: flow/detail_route.tcl $(TOP)/5_1_grt.odb FORCE
 # Under make -j the top's detailed route waits for the slice's, so that the
 # two routers never share the cores.
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum | $(SLICE)/5_2_route.odb
-	$(call run,5_2_route,env $(TOP_ENV) THREADS=14 END_ITER=$(TOP_ROUTE_PASSES) $(OPENROAD) flow/detail_route.tcl)
+	$(call run,5_2_route,env $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) END_ITER=$(TOP_ROUTE_PASSES) $(OPENROAD) flow/detail_route.tcl)
 	@cat $(TOP)/reports/5_route_summary.txt
 
 $(TOP)/5_3_eco.sum: flow/eco.tcl flow/common.tcl constraints/jarrah_corr.func.sdc $(TOP)/5_2_route.odb \
