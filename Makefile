@@ -238,10 +238,14 @@ TOP_MAX_SLEW := 320
 
 # Hold margin of the top's repair on the placement estimate. Hold at the
 # registers came out 73 ps worse on R30's extracted parasitics than on that
-# estimate after the clock tree (+7.9 to -65.3 ps), and 72 ps worse on R31's
-# global routes (+8.2 to -64.2 ps), mostly where the slices' early clock meets
-# the strip's registers.
-TOP_HOLD_MARGIN := 70
+# estimate after the clock tree, mostly where the slices' early clock met the
+# strip's registers, and the margin was 70 ps until R57. The central channel
+# gives the strip a clock branch of its own, and there 70 ps put delay cells
+# on 7,285 scan inputs (15,488 in all) and two of them ahead of the trunk's
+# fan-out to the east slices. With 20 ps the global route stage inserted
+# 3,723 and hold on the routes came out at -21.6 ps (R58), which the ECO
+# stage mends on the routed top.
+TOP_HOLD_MARGIN := 20
 
 # Setup slack on the estimate that a hold buffer of the top must leave. R31's
 # global routes missed setup by 110 to 161 ps on paths that hold buffers had
@@ -337,9 +341,10 @@ $(TOP)/5_1_grt.sum: flow/global_route.tcl flow/common.tcl constraints/jarrah_cor
 # nets through the overflow repair (R20); the central channel leaves about
 # ten. The hold repair on the routes still made no progress in 40 minutes
 # from 2,031 endpoints, as in R31, because each hold buffer re-routes its nets
-# (R52).
+# (R52). A last setup repair on the routes, after the hold repair, resized 12
+# cells and took setup from -32.1 to +0.4 ps (R59).
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
-	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
+	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement SETUP_ON_ROUTES=1 HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
 	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 

@@ -122,6 +122,19 @@ if {$timing_estimate ne "placement"} {
 }
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_timing.rpt
+
+# Setup repair on the routes
+# With SETUP_ON_ROUTES the top repairs setup once more on the global routes'
+# own parasitics, after the hold repair. On the placement estimate the
+# trunk's nets to the east slices kept a BUFx2 and a BUFx3 of the placer's on
+# wires that took 282 and 343 ps on the routes (R57).
+if {[info exists ::env(SETUP_ON_ROUTES)]} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -max_utilization 85 {*}$setup_args
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_setup.rpt
+}
 check_placement
 global_connect
 write_guides $out/5_1_grt.guide
