@@ -180,7 +180,7 @@ The south row is mirrored about the x axis (MX), so the pins of both rows face t
 
 Even slices go in the south row and odd slices in the north row. Left pixel x belongs to slice x mod 8, so consecutive pixels alternate between the two rows' trunks, both of which run along the central channel, and two left bursts can run at once (Jarrah-CORR specification, Row build). Each even slice and the odd slice across the channel from it, which overlap by 61 um, form a collection column: slices 0 and 1, 2 and 3, 4 and 5, 6 and 7. The column's OR register sits in the channel between its two slices' pins. Because mirroring keeps each pin's x position, the two pins of a result bit stand 52 um apart along the channel, and every bit runs that far between them. The review of this floorplan (FR-1) counted about 1,490 nets at one cut against 1,230 usable tracks and asked for chains in x order instead. On the global routes the chains did worse (236 gcells over capacity against 8 with the column pairs, run R43 against R42), so the column pairs stay.
 
-The request queue, its head and the slices' busy counts are pinned in the middle of the channel before global placement, between the slices' lookup pins. Left free, they went to the south strip beside the request pins, with the buffer check in the notch, and the loop from the queue's head through the buffer check back to the head crossed the south row twice. The south strip keeps the result output registers under the result pins and the port buffers of the request. Only the 593 result nets and the 34 request and ready nets cross the south row, on M7.
+The request queue, its head and the slices' busy counts are pinned in the middle of the channel before global placement, between the slices' lookup pins. Left free, they went to the south strip beside the request pins, with the buffer check in the notch, and the loop from the queue's head through the buffer check back to the head crossed the south row twice. The core reset's synchronizer and the two registers behind it are pinned with them, because the port enable that they make gates `lookup_req_ready`, whose value the dispatch reads back in the same cycle. At the west edge beside the reset pin, the enable ran down to the ready output's gate in the strip and came back up to the queue's head (R55). The register behind `lookup_res_valid` is pinned in the strip beside its pin. The south strip keeps the result output registers under the result pins and the port buffers of the request. Only the 593 result nets and the 34 request and ready nets cross the south row, on M7.
 
 The keep-out for the process and thermal monitor has a placement blockage and a routing blockage on M1 to M7, so only the M8 and M9 power mesh crosses it.
 

@@ -600,3 +600,58 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - 0
      - 12,961 um2, 58%
      - `r23_slice_clock.rst`
+   * - R55
+     - 3c3fd20, R54's slice (checksums renewed by hand)
+     - jarrah_corr
+     - global route; worst paths from the core reset's synchronizer at the west edge through the port enable
+     - -180.6
+     - -33,783
+     - +22.4
+     - 10
+     -
+     -
+     - `r27_top_reset.rst`
+   * - R56
+     - 3c3fd20 with the synchronizer among the dispatch anchors
+     - jarrah_corr
+     - placement; core_rst_n's test-mode bypass timed at 909 ps
+     - -376.8 (placement)
+     - -48,083 (placement)
+     -
+     -
+     -
+     -
+     - `r27_top_reset.rst`
+   * - R57
+     - e3b4bc8
+     - jarrah_corr
+     - global route; trunk outputs to the east slices behind two delay cells (hold margin 70 ps, 15,488 delay cells); detailed route stopped in its first pass
+     - -190.1
+     - -5,942
+     - +0.2
+     - 34
+     -
+     -
+     - `r27_top_reset.rst`
+   * - R58
+     - e3b4bc8 with a 20 ps hold margin, R57's tree
+     - jarrah_corr
+     - global route
+     - -32.1
+     - -66
+     - -21.6
+     - 34
+     -
+     -
+     - `r27_top_reset.rst`
+   * - R59
+     - 7736262 (R57's tree)
+     - jarrah_corr
+     - global route with the setup repair on the routes
+     - +0.4
+     - 0
+     - -21.6
+     - 34
+     -
+     -
+     - `r27_top_reset.rst`
