@@ -88,7 +88,7 @@ R58: hold margin 20 ps                      -32.1         -0.07         -21.6   
 R59: as R58, then setup repair on routes    +0.4          0.0           -21.6       -0.12 ns    6,852
 =========================================  ============  ============  ==========  ==========  ============
 
-With 20 ps the stage's hold repair found 3,763 endpoints and inserted 3,723 cells. A delay cell still stands on the output of 369 of the trunk's 513 output registers (all 513 in R57). The last setup repair on the global routes' parasitics resized 12 cells (5 up, 7 to a faster threshold) and swapped pins on 3. Hold on the routes misses by 21.6 ps at worst, on a few endpoints (TNS -124.5 ps), which is what the ECO stage on the routed top is for. The flow now takes both: a hold margin of 20 ps and the setup repair on the routes.
+With 20 ps the stage's hold repair found 3,763 endpoints and inserted 3,723 cells. A delay cell still stands on the output of 369 of the trunk's 513 output registers (all 513 in R57). The last setup repair on the global routes' parasitics resized 12 cells (5 up, 7 to a faster threshold) and swapped pins on 3. Hold on the routes misses by 21.6 ps at worst (TNS -124.5 ps), and every miss in the stage's reports at SS and FF starts at `test_mode` or `scan_enable`, into the register file's error flags, `corr_shift` and the configuration reset's synchronizer. The flow leaves those ports free and moves their hold check by nine cycles, while sign-off holds them by case analysis, so none of these is a path that sign-off times. The flow now takes both: a hold margin of 20 ps and the setup repair on the routes.
 
 The three runs share R57's first global route, 34 gcells over capacity, at the slices' corners (x 237 to 251 um at the north row's south edge and x 288 to 290 um at the south row's north edge), several of them gcells of no capacity crossed by one net. The incremental routes after the repairs wrote no congestion report.
 
