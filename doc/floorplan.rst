@@ -325,7 +325,7 @@ The slice's registers lie the slice's own latency behind its clock pin (280 ps m
      - 611 ps
      - 345 ps
 
-The slices' registers end 60 ps after the top's, as the Makefile sets it (TOP_SLICE_CLOCK_OFFSET), since the top's inputs into the slices outnumber the slices' outputs among the paths with little slack (R33). After the repairs all 7,271 top registers lie between 567 and 673 ps at SS and between 321 and 423 ps at FF, and between 581 and 703 ps at SS on the global routes (R47). Until R39 they lay between 702 and 819 ps after the tree and between 672 and 893 ps on the extracted parasitics (R36).
+The slices' registers end 60 ps after the top's, as the Makefile sets it (TOP_SLICE_CLOCK_OFFSET), since the top's inputs into the slices outnumber the slices' outputs among the paths with little slack (R33). After the repairs all 7,271 top registers lie between 567 and 673 ps at SS and between 321 and 423 ps at FF, and between 581 and 703 ps at SS on the global routes (R47). In R59 they lay between 590 and 668 ps at SS on the global routes and between 548 and 722 ps on the extracted parasitics of the detailed routes, where the top's clock nets run without the tree's non-default rule, so the tree does not yet hold its spread through routing. Until R39 they lay between 702 and 819 ps after the tree and between 672 and 893 ps on the extracted parasitics (R36).
 
 The slices' registers thus set every tree at about 610 ps, over the 550 ps that the clock-tree script holds for the top's registers. Most of it is the slice's own latency (292 ps) and the 490 um of spine to the farthest slice.
 

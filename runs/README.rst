@@ -655,3 +655,14 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      -
      -
      - `r27_top_reset.rst`
+   * - R59 routed
+     - 7736262 (R57's tree), R54's slice
+     - jarrah_corr
+     - detailed route (four passes), ECO, extraction, GDS, sign-off of lvs, routing, slack, electrical, clocks and levels
+     - -131.9 (sign-off)
+     - -8,902 (sign-off)
+     - -40.8 (sign-off, FF)
+     - 34
+     - 2,216
+     - 184,638 um2, 76%
+     - `r27_top_reset.rst`

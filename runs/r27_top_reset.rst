@@ -93,3 +93,72 @@ With 20 ps the stage's hold repair found 3,763 endpoints and inserted 3,723 cell
 The three runs share R57's first global route, 34 gcells over capacity, at the slices' corners (x 237 to 251 um at the north row's south edge and x 288 to 290 um at the south row's north edge), several of them gcells of no capacity crossed by one net. The incremental routes after the repairs wrote no congestion report.
 
 R57's detailed route was started as a routability probe, although its global route missed setup by 21% of the period, and stopped in its first pass (35,588 violations at 90%) once R59 met setup. R59 is routed in detail next.
+
+R59's detailed route, ECO and extraction
+----------------------------------------
+
+R59 was routed in detail with the flow's four passes at 14 threads in 95 minutes, then taken through the ECO stage, extraction and GDS (flow of commit 7736262, in a build folder seeded with R57's tree as above).
+
+===========================  ===========
+Detailed route pass          Violations
+===========================  ===========
+0                            33,090
+1                            9,100
+2                            8,234
+3 (last)                     2,216
+===========================  ===========
+
+R36 ended its four passes at 4,138. Of the 2,216 markers, 930 are shorts, 605 end-of-line keep-out, 317 metal spacing, 136 end-of-line spacing, 112 cut spacing and 116 others, and 1,173 of them are on M3. They gather in the channel beside the dispatch: 1,239 lie between x 250 and 300 um and y 200 and 250 um, where the 100 pinned dispatch and reset registers stand and the lookup, request and ready nets turn down across the south row, and 300 more below them in the strip by the lookup pins (x 250 to 300 um, y 0 to 50 um).
+
+On the extracted parasitics after the ECO stage (flow's final report):
+
+===================  ============  ============
+Check                Worst (ps)    Total (ns)
+===================  ============  ============
+setup, SS            -232.0        -7.6
+hold                 -119.0        -16.7
+===================  ============  ============
+
+::
+
+   1.80  730.12 ^ u_core_reset.stage[2]_reg/CLK (SDFHx1_ASAP7_75t_L)
+  28.46  911.64 ^ place14760/Y (BUFx16f_ASAP7_75t_SL)
+ 226.86 1138.50 v _17991_/Y (NOR2x2_ASAP7_75t_SL)
+   0.43 1255.63 v lookup_res_valid (out)
+                -231.95   slack (VIOLATED)
+
+- The port enable still runs in one stage from the channel to the result-valid gate in the strip, 215 um across the south row (227 ps on the extracted wire). The setup repair on the global routes did not see it, since there the output met.
+- The tree spread on the routes. The top's registers lie between 548 and 722 ps at SS after extraction, against 590 to 668 ps on the global routes, and the synchronizer's last stage is clocked 133 ps after the output budget's reference register. The top's clock nets are still routed without the tree's non-default rule.
+- Every hold miss runs from an input port to its first register (`scan_in[18]`, the feature inputs, `lookup_req_data`), where the capturing register's clock arrives up to 85 ps at FF after the tree's reference. These follow the same spread.
+
+The floorplan check passes 14 of 14 on the routed top.
+
+R59's sign-off run
+------------------
+
+The sign-off command ran on R59's layout with lvs, routing, slack, electrical, clocks and levels only (runs/logs/r59_top_signoff.txt), beside the flow's own reports:
+
+================================  ================================  ============================
+Item                              R59 (central channel)             R36 (old floorplan)
+================================  ================================  ============================
+setup, func, SS                   -131.9 ps, 113 endpoints          -662.8 ps, 361
+output setup, func, SS            -133.4 ps (lookup_res_valid)      -214.7 ps (scan_out)
+hold, func, FF                    -40.8 ps, 566 endpoints           -78.7 ps
+hold, shift, SS                   -63.7 ps (cfg_rst_n)              -136.8 ps (core_rst_n)
+routing markers                   2,121                             4,313
+LVS shorts                        80, VDD to VSS among them         98, VDD to VSS among them
+pins over the slew limit, SS      501                               2,152
+port skew, SS                     99.8 ps                           97 ps
+clock slew, TT                    70.7 ps on 1 pin                  121.4 ps on 13 pins
+levels                            passes                            open
+================================  ================================  ============================
+
+The levels check passes, since the top is built on R54's slice, whose own run passes, so that row leaves the pending list. The project's clock-tree script on the routed top reads core_clk insertion 588 to 769 ps at SS with 181 ps of skew and clock slew up to 210.8 ps on 344 pins. The DRC deck, IR, power, function, flat timing and the scan flush were not run on R59.
+
+What the next run needs
+-----------------------
+
+- The top's clock nets routed first with the tree's non-default rule on the upper layers, so that the tree keeps its global-route spread (590 to 668 ps at SS) through the detailed route.
+- A repeater on the port enable's crossing to the result-valid gate in the strip, which the setup repair on the global routes did not see since the output met there.
+- The dispatch and reset anchors spread over more of the channel, since most of the router's markers gather round them.
+- One unbroken `make signoff` from a clean checkout, which rebuilds the slice with the new flow files.

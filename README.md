@@ -6,15 +6,15 @@ Jarrah-CORR builds the correlation volume of one stereo feature row and serves t
 
 The picture is the routed slice of run R16 (commit c6b4747 and the ECO stage of commit e1fdd8b) on its frozen outline of 113.238 x 196.83 um: the two bank columns at the west and east edges with their pins facing the logic, the left-feature pair in the middle of the north half, and the cells (grey) filling the rest.
 
-![jarrah_corr routed (run R36)](doc/images/jarrah_corr_final.png)
+![jarrah_corr routed (run R59)](doc/images/jarrah_corr_final.png)
 
-The second picture is the routed top of run R36 (a clean checkout of commit 1ef85e6) on its outline of 540.756 x 450.9 um, cells only: the eight slices (blue) in two rows, the west notch with the ingress logic, the strip along the south edge with the column registers under the south row and the result path narrowing to the result pins, and the middle channel with the north row's relay buffers below its pins.
+The second picture is the routed top of run R59 (the flow of commit 7736262 on R54's slice) on its outline of 540.756 x 450.9 um, cells only: the eight slices (blue) in two rows, the north row in R0 and the south row mirrored, the central channel between them with the dispatch, the trunks and the result collection, the west notch with the feature ingress, and the south strip with the result output registers under the result pins.
 
-The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). Both levels have been built to GDS from clean checkouts and have full sign-off reports. The slice (R34, commit 16fdb8f) rebuilt R16's layout bit for bit, routed without a marker, and its sign-off run (R39) ended `SIGNOFF OPEN corr_slice (not signed off): 26 passed; open: clocks`, on port skew alone. With a new clock plan the rebuilt slice passes its own sign-off: `SIGNOFF PASS corr_slice: 29 passed` (R54, runs/r23_slice_clock.rst). The top has not yet been built on that slice. The top's last routed layout (R36, commit 1ef85e6, its sign-off run at commit b83878f) ends `SIGNOFF OPEN jarrah_corr (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, levels` (runs/r19_top_clean.rst): it misses setup by 662.8 ps on the dispatch into the north row, and its detailed route leaves 4,138 markers at the middle channel's west end and in the strip. Since then the top has been re-planned round one central channel between the slice rows, with the south row mirrored so that both rows' pins face it (doc/floorplan.rst, Top level; runs/r26_top_central.rst). On its global routes the overflow falls from 3,387 gcells to 10 and hold is met, but setup still misses by 291.6 ps at SS (R47). Repaired on the global routes' own parasitics, the setup miss comes down to 71.7 ps (R50, before its hold repair, which made no progress on the routes and stays on the estimate). The new floorplan has not been routed in detail yet, so the figures of the routed top below are still R36's, and the flow of the final commit, which puts these changes together, has not run as a whole.
+The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice passes its own sign-off run, `SIGNOFF PASS corr_slice: 28 passed` on R54's layout (runs/r23_slice_clock.rst, figures in runs/signoff.csv). The top is re-planned round one central channel between the slice rows, with the south row mirrored so that both rows' pins face it (doc/floorplan.rst, Top level; runs/r26_top_central.rst). With the core reset's synchronizer pinned beside the dispatch, the reset pins' test-mode bypass kept out of the flow's setup repair, a hold margin of 20 ps and a last setup repair on the global routes, the top meets setup on its global routes (+0.4 ps at SS, R59, runs/r27_top_reset.rst). R59 is the first central-channel top routed in detail, on R54's slice. Its router leaves 2,216 markers after four passes (R36: 4,138), most of them in the channel beside the dispatch, and its partial sign-off run reads setup -131.9 ps and hold -40.8 ps (R36: -662.8 and -78.7 ps), 80 LVS shorts with VDD to VSS among them, and 501 pins over the slew limit. The tree, which met at 590 to 668 ps at SS on the global routes, spread to 548 to 722 ps on the detailed routes, where the top's clock nets run without the tree's non-default rule. R59 was built in a build folder whose slice checksums were renewed by hand, so one unbroken `make signoff` from a clean checkout has not been run yet.
 
 ## Targets
 
-Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16 and its clean rebuild R34 for the slice, and R36 (a clean checkout of commit 1ef85e6, its sign-off run at commit b83878f) for the top, except where a row names another run. The slice's sign-off run R39 (R34's layout, commit f78f711) ends `SIGNOFF OPEN corr_slice (not signed off): 26 passed; open: clocks`, so every check passes except port skew, which is on the pending list. The top's full sign-off run on R36's layout ends OPEN on seven groups, each on the pending list. The figures of both runs are in runs/signoff.csv.
+Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for function, R16, its clean rebuild R34 and R54 for the slice, R36 (a clean checkout of commit 1ef85e6, its sign-off run at commit b83878f) for the old floorplan's top, and R59 (the flow of commit 7736262 on R54's slice) for the central-channel top, except where a row names another run. The slice's sign-off run on R54's layout ends `SIGNOFF PASS corr_slice: 28 passed`, and its figures are in runs/signoff.csv. R59's sign-off run covered lvs, routing, slack, electrical, clocks and levels only.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -32,14 +32,14 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Slice detailed route | no violations | 0 markers after five passes (R16) | met |
 | Slice DRC, LVS, IR drop, routing | sign-off | DRC 3 of 3, LVS 7 of 7, routing 6 of 6, IR drop 0.44% on VDD and 0.64% on VSS against 1.0% (R16 sign-off run), 0.46% and 0.64% with the slice-level workload (R44) | met |
 | Top IR drop | at most 2.0% (the top's share of 3%) | 1.70% on VDD and 1.73% on VSS, fed at 99 bumps a rail on a 50 um grid (R46, on R36's layout); 0.65% and 0.78% when fed over whole M9 straps as before | met |
-| Top setup and hold | met | R36 (old floorplan), extracted, in the full sign-off run: setup -662.8 ps at SS in func (361 of 17,132 endpoints, 19.5 ns in all), hold -78.7 ps (func, FF) and -136.8 ps (shift, SS). Central channel on its global routes: R42 -230.0 ps with hold -165.2 ps, R47 -291.6 ps (TNS -38.9 ns) with hold +17.0 ps, R50 -71.7 ps after a setup repair on the routes' parasitics (hold not repaired); the worst paths are the slices' left-feature inputs from the trunk, the request port into the queue across the south row, and the core reset into the lookup port's valid and ready | open |
-| Top global route | no overflow (DR-10) | central channel: 8 gcells over capacity (R42) and 10 (R47), all at slice corners, with 1.18 million um of wire; the old floorplan left 3,387 (R35, R36) and 5,023 with the second relays over the facing slice (R40) | open, nearly met |
-| Top detailed route and DRC | no violations | 4,138 markers after four passes (R36; sign-off counts 4,313), 1,729 of them in the middle channel west of x 100 um and 1,209 in the strip by the result pins; the DRC deck finds 320 markers in 16 rules that stock blocks do not break, at those markers (R36's full sign-off run). R30: 2,325 markers | open |
+| Top setup and hold | met | R59, routed and extracted, in sign-off: setup -131.9 ps at SS in func (113 of 17,116 endpoints, 8.9 ns in all) and -133.4 ps at the lookup_res_valid output, hold -40.8 ps at FF in func (566 endpoints) and -63.7 ps at SS in shift. On its global routes R59 met setup (+0.4 ps). R36 (old floorplan): setup -662.8 ps, hold -78.7 ps (func, FF) and -136.8 ps (shift, SS) | open |
+| Top global route | no overflow (DR-10) | central channel: 34 gcells over capacity at the slices' corners before the repairs, with 1.19 million um of wire (R57 to R59), 8 (R42) and 10 (R47); the old floorplan left 3,387 (R35, R36) and 5,023 with the second relays over the facing slice (R40) | open, nearly met |
+| Top detailed route and DRC | no violations | 2,216 markers after four passes (R59), 1,239 of them in the channel beside the dispatch (x 250 to 300 um, y 200 to 250 um); R36 on the old floorplan: 4,138 markers, and the DRC deck found 320 markers in 16 rules that stock blocks do not break (R36's full sign-off run; not run on R59) | open |
 | SLVT share | at most 35% of cells | 5.1% slice (R16), 13.0% top routed (R36) | met |
-| Keep-out, pin sides, layers | specification's floorplan | the floorplan check passes on the routed slice (R16, R34: 12 of 12), on the routed top of the old floorplan (R36: 13 of 13) and on the central channel's placement (R47: 13 of 13); with the scan ends of R53 it has 14 items and passes all of them on R53's tree. It fails on R36's placement, whose south row is not mirrored, and on R47's, whose slice chains end on their ports | met on R53's tree |
+| Keep-out, pin sides, layers | specification's floorplan | the floorplan check passes on the routed slice (R16, R34: 12 of 12), on the routed top of the old floorplan (R36: 13 of 13) and on the central channel's placement (R47: 13 of 13); with the scan ends of R53 it has 14 items and passes all of them on R53's tree and on R59's routed top. It fails on R36's placement, whose south row is not mirrored, and on R47's, whose slice chains end on their ports | met on R59's routed top |
 | Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16, R34); top with all eight routed slices, 20 chains and 59,960 scan flops flushed on the routed top of R36 | met |
 | Four-state reset | no unknown control output | none unknown | met |
-| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 41 ps skew at SS and 35 ps at FF, insertion 332 ps, clock slew 100.5 ps on 8 pins (R54); top core_clk insertion 724 to 957 ps at SS with 233 ps of skew, clock slew 239.8 ps at SS on 429 pins (R36, old floorplan) | open, in signoff/pending |
+| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 41 ps skew at SS and 35 ps at FF, insertion 332 ps, clock slew 100.5 ps on 8 pins (R54); top core_clk insertion 588 to 769 ps at SS with 181 ps of skew, clock slew 210.8 ps at SS on 344 pins (R59, routed; R36: 724 to 957 ps with 233 ps of skew) | open, in signoff/pending |
 
 ## Repository
 
@@ -109,15 +109,16 @@ Each level's views are then read back in a fresh session: the LEF and the models
 
 ## Integration
 
-The integration notes (doc/integration.rst) give what the chip around Jarrah-CORR must provide: the port budgets, the rules that the feature, lookup and register sources must keep, the clock and reset pins and how a source or consumer is balanced against the block's insertion delay, the scan chains, the outline, pin positions, layers and keep-out, the 50 um bump grid on which the top's IR drop is analysed, the power in the sustained workload, and the views that `make handoff` writes. The outside view there holds for the central-channel floorplan. The timing and clock figures of the routed top are still R36's, from the old floorplan, because the block is not signed off.
+The integration notes (doc/integration.rst) give what the chip around Jarrah-CORR must provide: the port budgets, the rules that the feature, lookup and register sources must keep, the clock and reset pins and how a source or consumer is balanced against the block's insertion delay, the scan chains, the outline, pin positions, layers and keep-out, the 50 um bump grid on which the top's IR drop is analysed, the power in the sustained workload, and the views that `make handoff` writes. The outside view there holds for the central-channel floorplan. Its timing and clock figures are R36's, from the old floorplan, and have not yet been brought up to R59's.
 
 ## Open items
 
-- The top's last routed layout (R36, old floorplan) misses setup by 662.8 ps at SS on its extracted parasitics, on the dispatch into the north row's slices across the middle channel's overflow, hold by 78.7 ps at FF on the request port and by 136.8 ps in shift mode on the reset input, and leaves 4,138 routing markers, 98 shorts in the traced GDS (VDD to VSS among them) and 2,152 pins over the slew limit (runs/r19_top_clean.rst).
-- The floorplan was the cause, and the top is re-planned (runs/r26_top_central.rst). The north row's 2,304 result nets had to spread sideways in the 12 um middle channel before crossing the south row, and moving their second relays over the facing slice made it worse (R40: 5,023 gcells over capacity). The south row is now mirrored, both rows' pins face one 45 um central channel with dispatch, collection and both trunks, and a 12 um south strip keeps the result output registers. The change was reviewed first (design review, FR-1 to FR-10). Its global route leaves 10 gcells over capacity at slice corners, and with the strip's registers on a clock branch of their own hold is met on the global routes (R47). Setup still misses by 291.6 ps at SS there: the trunk's left-feature data into the east slices, the request port into the queue 220 um up across the south row, and the core reset into the lookup port's valid and ready. Repaired on the routes' own parasitics, which the small overflow now allows, the setup miss is 71.7 ps (R50). The slices' scan chains now end on top registers beside the west pins (R53). The new floorplan has not been routed in detail, so routing, DRC, LVS and the electrical items stand on R36 in signoff/pending.
-- `make signoff` from a clean checkout ran in two halves, since the whole takes about eight hours on 15 cores: the slice's half in R34 (commit 16fdb8f) and the top's half in R36 (commit 1ef85e6, its sign-off run at commit b83878f) on R34's slice build, whose inputs differ from 1ef85e6 only in branches that the slice does not take. The top's half found that `make gds-top` does not make the slice's typical view, which the top's sign-off reads, and `make signoff` now makes it (commit b83878f).
-- The slice's port skew is closed: its clock plan gives the registers north of the left-feature pair branches of their own and balances every branch itself, and the rebuilt slice passes its own sign-off run (R54: port registers within 11.2 ps of the mean at SS, register skew 37.4 ps, setup +8.3 ps and hold +4.2 ps). The project's clock-tree script still fails on it, on insertion (332 ps against 300) and on clock slew (100.5 ps on 8 pins against 60); its skew is 41 ps at SS and 35 ps at FF. Until now that script's extracted parasitics never reached the timer and it read 75 ps; it now times the SPEF that it writes and fails on any unannotated clock net. runs/signoff.csv still holds R39's slice figures, since R54 ran without `--record`.
-- The clock trees miss the project's limits (signoff/pending): slice insertion 332 ps against 300 and clock slew 100.5 ps on 8 pins against 60 (R54, routed); top core_clk insertion 724 to 957 ps at SS against 550 with 233 ps of skew, port registers up to 97 ps from the mean against 45.5, and clock slew 121 ps at TT on 13 pins against 60 (R36). In the central channel the slices' spine is about 490 um instead of 630, and the trees meet at about 611 ps at SS (R47), still over 550, since the slice adds 292 ps.
+- The top's central-channel layout (R59, runs/r27_top_reset.rst) is routed but not clean. Its partial sign-off run reads setup -131.9 ps at SS and -133.4 ps at lookup_res_valid, hold -40.8 ps at FF and -63.7 ps in shift, 80 LVS shorts (VDD to VSS among them), 501 pins over the slew limit and port registers up to 99.8 ps from the mean. The router leaves 2,216 markers, gathered in the channel beside the pinned dispatch and reset registers. The port enable still reaches the result-valid gate in the strip in one 215 um stage, and the tree spreads from 590 to 668 ps on the global routes to 548 to 722 ps on the detailed routes, because the top's clock nets are routed without the tree's non-default rule. The DRC deck, IR, power, function and the project's flat timing and scan flush were not run on R59.
+- The old floorplan was the first cause, and the top is re-planned (runs/r26_top_central.rst). The south row is mirrored, both rows' pins face one 45 um central channel with dispatch, collection and both trunks, and a 12 um south strip keeps the result output registers. The change was reviewed first (design review, FR-1 to FR-10). On the central channel, R55 to R59 found and fixed three causes at the global route: the core reset's synchronizer at the west edge, the reset pins' test-mode bypass timed at 909 ps in the flow, and a 70 ps hold margin that put delay cells on 7,285 scan inputs and ahead of the trunk's fan-out.
+- `make signoff` now builds both levels side by side, but one unbroken run from a clean checkout has not been made. R59 was built on R54's slice, copied with its checksums renewed by hand, and the slice rebuilds in a clean run since its flow files changed. The earlier clean runs came in two halves (R34 and R36).
+- A hold ECO on the routed database, which inserts delay cells and re-routes their nets, is written but not in the flow: on the slice its re-route took as long as a full first routing pass and was not finished.
+- The slice's port skew is closed: its clock plan gives the registers north of the left-feature pair branches of their own and balances every branch itself, and the rebuilt slice passes its own sign-off run (R54: port registers within 11.2 ps of the mean at SS, register skew 37.4 ps, setup +8.3 ps and hold +4.2 ps). The project's clock-tree script still fails on it, on insertion (332 ps against 300) and on clock slew (100.5 ps on 8 pins against 60); its skew is 41 ps at SS and 35 ps at FF. Until now that script's extracted parasitics never reached the timer and it read 75 ps; it now times the SPEF that it writes and fails on any unannotated clock net. runs/signoff.csv holds R54's slice figures.
+- The clock trees miss the project's limits (signoff/pending): slice insertion 332 ps against 300 and clock slew 100.5 ps on 8 pins against 60 (R54, routed); top core_clk insertion 588 to 769 ps at SS against 550 with 181 ps of skew, clock slew up to 210.8 ps on 344 pins, and port registers up to 99.8 ps from the mean against 45.5 (R59, routed). In the central channel the slices' spine is about 490 um instead of 630, and the trees met at 590 to 668 ps at SS on R59's global routes, still over 550, since the slice adds about 290 ps.
 - Flat timing (scripts/flat_timing.sh) ran on R36's extracted parasitics over the top and all eight slices, in both modes at SS, TT and FF, in 16 minutes, and fails: func setup -705.8 ps at SS (658 endpoints), func hold -70.0 ps at SS and shift hold -131.8 ps at SS. The causes are those of the top's own timing above.
 - The scan flush passes on the routed slice (2 chains of 3,289 flops) and on the routed top of R36 with the eight routed slices (20 chains, 59,960 flops). The four-state reset and the SLVT share pass at both levels.
 - Six mutants survive the top's bench (four of the 30 and two of the 20 control mutants). Each was run through all ten bench runs from two start states with its ports compared to the design's, and none can be reached from the ports within the bench's limits (runs/r16_top_mutants.rst). The slice's own bench leaves six survivors, in the bank controller's write queue and zero fill and the window aligner's valid, which no sequence at the slice's ports reaches (records of R38 and R44).
