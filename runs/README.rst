@@ -691,11 +691,11 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
    * - R60 routed
      - a3298e3 (R60's global routes)
      - jarrah_corr
-     - detailed route (four passes; its first database was lost, since the script changed under the running router, and the route was run again), ECO, extraction (flow's final report; no sign-off run)
-     - -103.0 (flow, extracted)
-     - -220 (flow, extracted)
-     - -65.4 (flow, extracted)
+     - detailed route (four passes; its first database was lost, since the script changed under the running router, and the route was run again), ECO, extraction, GDS, sign-off of lvs, routing, slack, electrical, clocks and levels
+     - -78.3 (sign-off; flow's extraction -103.0)
+     - -175 (sign-off)
+     - -76.4 (sign-off, SS)
      - 0
-     - 740
+     - 740 (sign-off's check: 699)
      - 184,575 um2, 76%
      - `r28_top_pins.rst`

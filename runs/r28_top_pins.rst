@@ -75,7 +75,7 @@ Of the 740 markers, 411 are shorts, 158 metal spacing, 91 end-of-line keep-out, 
 
 The route ended, but its database was not written: the detailed-route script was edited while the router ran (two comment lines, commit a3298e3), OpenROAD reads its script as it goes, and after the last pass it read on from a shifted offset and stopped on a broken command before `write_db`. The marker figures above come from the router's own reports of that run (5_route_drc.rpt after each pass). The route was started again from the same global routes, ended at the same 740 markers in 89 minutes, and this time wrote its database. A stage's script must not change while the stage runs.
 
-On the extracted parasitics after the ECO stage (the flow's final report; sign-off has not run on R60):
+On the extracted parasitics after the ECO stage (the flow's final report):
 
 ===================  ==========================  ==========================
 Check                R59                         R60
@@ -89,11 +89,51 @@ registers at SS      547.9 to 721.9 ps           540.0 to 755.2 ps
 - Hold misses by up to 65.4 ps, and the worst endpoints are result output registers (`lookup_res_data[401]` to `[406]`, -60.6 ps), which now spread under 230 um of pins.
 - The tree spread further on the detailed routes: 540.0 to 755.2 ps at SS against 586.6 to 684.3 ps on the global routes. The clock class stays open, as above.
 
+Sign-off on the routed top
+--------------------------
+
+The partial sign-off run (lvs, routing, slack, electrical, clocks and levels, at 12 threads, 21 minutes) judged R60's GDS; its verdict and item lines are in runs/logs/r60_top_signoff.txt.
+
+======================================  ==========================  ==========================
+Sign-off item                           R59                         R60
+======================================  ==========================  ==========================
+setup, func, SS                         -131.9 ps, 113 endpoints    -78.3 ps, 7 endpoints
+output setup, func, SS                  -133.4 ps                   -14.2 ps (right_feat_tready)
+hold, func, worst corner                -40.8 ps (FF)               -76.4 ps (SS), -53.0 ps (FF)
+output hold, func                       -6.3 ps (FF)                -16.2 ps (SS), 487 outputs
+port skew, SS                           99.8 ps                     113.4 ps
+clock slew, TT                          70.7 ps on 1 pin            146.0 ps on 9 pins
+slew, SS                                501 pins                    242 pins
+routing check                           2,121 markers               699 markers
+LVS shorts                              80                          22
+======================================  ==========================  ==========================
+
+- The worst setup path runs from the trunk's `slice_left_data[62]` register into `u_slice_6/left_wr_data[62]`. The worst hold path runs from `lookup_req_data[1]` into the request queue's tail, and every corner's hold misses are at the request and feature inputs' first registers, in the central channel.
+- 520 of the 699 routing markers touch a supply net, 375 of them shorts on M3. The VDD-to-VSS short of LVS joins VDD and VSS through two signal nets, which meet VDD at x 24.5 um, y 91.8 um and VSS at x 2.0 um, y 87.8 um, on M3 under the M7 straps in the west notch.
+- The project's clock-tree script reads core_clk at 582 to 805 ps at SS on its own extraction, with the slices' clock pins at 395 to 439 ps and their registers at 698 ps.
+
+Clock lateness by group
+-----------------------
+
+Each register's arrival on the flow's extraction after the ECO stage, grouped by the branch buffer above it, against the group means that the clock plan balanced on its placement estimate (ps at SS):
+
+=========  =========  ===============  ======================  ========
+Group      Registers  Plan's estimate  Routed, mean (range)    Lateness
+=========  =========  ===============  ======================  ========
+strip      682        615.7            550.8 (540.0 to 557.3)  -65
+notch      416        613.0            605.9 (598.3 to 611.6)  -7
+gated      2,608      617.4            648.8 (605.7 to 702.9)  +31
+channel    3,565      613.9            682.0 (650.8 to 755.2)  +68
+slices     8 pins     685.5            about 643               -42
+=========  =========  ===============  ======================  ========
+
+The strip's and the notch's trees stay within 17 ps of their means. The strip's feed runs along the sparse south strip and came out early, and the channel's and the clock gates' trees, which share the dense channel with the dispatch and the collection, came out late. The slices' figure is the mean of their clock pins' arrivals plus the routed view's mean register latency (277.5 ps). The south strip holds the result output registers, so the outputs leave 100 ps ahead of the mean, and the request queue's tail in the channel is clocked late against its inputs, which is the port skew, the output hold and the input hold of the table above.
+
 What the next run needs
 -----------------------
 
-- The sign-off run on R60's routed top, for its slack, slew, LVS and clock figures, which signoff/pending still takes from R59.
-- Another remedy for the tree's spread on the detailed routes, since the tree's rule makes the router two to three times slower. The extracted arrivals of a routed run give each register group's lateness against the global routes (R59: the central channel about 140 ps after the south strip); the clock plan can pad the early groups' branches by that much, or the rule can go on the channel's trunk nets alone, and either is judged on a routed run.
-- A setup margin in the last repair on the global routes. R60's global routes leave 25 core_clk endpoints within 36 ps of the period, and R59 went from +0.4 ps on its global routes to -131.9 ps in sign-off, partly from the tree's spread and partly from the one-stage crossing to the result-valid gate.
-- The 458 supply markers under the M7 straps, where the grid's M2-to-M7 via stacks land on M3 at every rail: fewer stacks (every other rail, or the rails joined to M7 through a strap on M6 as in the slice) would leave the M3 columns under the straps to the signals.
+- The clock plan pads each group by the lateness above, so that the groups meet on the routed top: the strip by 133 ps, the notch by 75, the clock gates by 37 and the slices by 110 over their offset, with the channel as it is. It is judged on a routed run, since the global routes do not show the lateness.
+- A setup margin in the last repair on the global routes. R60's global routes leave 25 core_clk endpoints within 36 ps of the period.
+- More passes of the detailed route: its fourth pass took 9 minutes from 5,471 markers to 740.
+- The supply markers under the M7 straps, where the grid's M2-to-M7 via stacks land on M3 at every rail: fewer stacks (every other rail, or the rails joined to M7 through a strap on M6 as in the slice) would leave the M3 columns under the straps to the signals.
 - One unbroken `make signoff` from a clean checkout. Its longest chain is the slice's detailed route (2 h 54 min at 8 threads for R54, 3.9 cores busy on average), then the top's (about 82 minutes at 14 threads) and the top's sign-off, about six hours in all against the five that closure allows, so the slice's route needs more threads while the top places beside it.
