@@ -194,9 +194,17 @@ proc report_stage {out stage} {
   report_checks -path_delay max -format end -group_path_count 200 > $out/reports/${stage}_setup_ends.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_drv.txt
 
+  # Register arrivals, for the clock plan's lateness figures
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set file [open $out/reports/${stage}_arrivals.txt w]
+  dict for {pin corners} $arrivals {
+    puts $file [format "%s %.1f %.1f" [sta::get_full_name $pin] \
+      [expr {[dict get $corners ss] * 1e12}] [expr {[dict get $corners ff] * 1e12}]]
+  }
+  close $file
+
   utl::redirectFileBegin $out/reports/${stage}_summary.txt
   report_design_area
-  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
   foreach corner {ss ff} {
     set times {}
     dict for {pin corners} $arrivals {

@@ -132,9 +132,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/rep
 # own parasitics, after the hold repair. On the placement estimate the
 # trunk's nets to the east slices kept a BUFx2 and a BUFx3 of the placer's on
 # wires that took 282 and 343 ps on the routes (R57).
+# SETUP_ON_ROUTES is the setup margin (ps) that this repair keeps: R60 met
+# setup on its global routes by 6.2 ps and missed by 78.3 ps in sign-off.
 if {[info exists ::env(SETUP_ON_ROUTES)]} {
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -max_utilization 85 {*}$setup_args
+  repair_timing -setup -setup_margin $::env(SETUP_ON_ROUTES) -repair_tns 100 -max_utilization 85 {*}$setup_args
   global_route -start_incremental
   legalize
   global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_setup.rpt
