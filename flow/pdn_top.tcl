@@ -25,8 +25,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 # The stacks from the rails to the M7 straps get V6 cuts at the deck's 45 nm
 # spacing, as over the slices; pdngen's own array leaves 34 nm, which the
-# technology LEF allows and the sign-off deck does not.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
+# technology LEF allows and the sign-off deck does not. Two cuts a layer keep
+# each stack's M3 and M4 pads 0.1 um wide: at the strap's full width (seven
+# cuts, 0.5 um) they closed 14 M3 tracks under every strap, and 458 of R60's
+# 740 routing markers lay there, signal wires on M3 against the pads.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 
 # The kit's deck wants more space between V8 cuts than pdngen leaves
