@@ -321,18 +321,11 @@ $(TOP)/5_cts.sum: flow/cts.tcl flow/common.tcl flow/scan_restitch.tcl flow/clock
 # 60 ps.
 TOP_SLICE_CLOCK_OFFSET := 60
 
-# Lateness of each clock group on the routed top against the clock plan's
-# placement estimate, in ps at SS (R60: group means on the flow's extraction
-# after the ECO stage, less the plan's). The strip's feed, which runs along
-# the sparse strip, came out 65 ps early, and the channel's tree, which shares
-# the dense channel with the dispatch and the collection, 68 ps late.
-TOP_CLOCK_LATENESS := strip -65 notch -7 gated 31 channel 68 slices -42
-
 # The result output registers stay on the balanced tree. Sign-off counts the
 # lookup_res budget from the registers' mean arrival, against which an early
 # branch needs about 450 ps of hold delay on every output (run R12).
 $(TOP)/5_cts.odb: $(TOP)/5_cts.sum
-	$(call run,5_cts,env $(TOP_ENV) CLOCK_PLAN=flow/clock_plan_top.tcl SLICE_CLOCK_OFFSET=$(TOP_SLICE_CLOCK_OFFSET) CLOCK_LATENESS="$(TOP_CLOCK_LATENESS)" HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) \
+	$(call run,5_cts,env $(TOP_ENV) CLOCK_PLAN=flow/clock_plan_top.tcl SLICE_CLOCK_OFFSET=$(TOP_SLICE_CLOCK_OFFSET) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) \
 	  SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" \
 	  SLICE_LATENCY=$(VIEWS_EARLY)/corr_slice_slow.clock $(OPENROAD) flow/cts.tcl)
 	@cat $(TOP)/reports/cts_summary.txt
@@ -353,8 +346,15 @@ $(TOP)/5_1_grt.sum: flow/global_route.tcl flow/common.tcl constraints/jarrah_cor
 # cells and took setup from -32.1 to +0.4 ps (R59).
 # Setup margin of the last repair on the global routes (flow/global_route.tcl)
 TOP_SETUP_MARGIN := 30
+# Lateness of each clock group on the routed top against the clock plan's
+# placement estimate, in ps at SS (R60: group means on the flow's extraction
+# after the ECO stage, less the plan's), for the global route stage's clock
+# pads. The strip's feed, which runs along the sparse strip, came out 65 ps
+# early, and the channel's tree, which shares the dense channel with the
+# dispatch and the collection, 68 ps late.
+TOP_CLOCK_LATENESS := strip -65 notch -7 gated 31 channel 68 slices -42
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
-	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement SETUP_ON_ROUTES=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
+	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement SETUP_ON_ROUTES=$(TOP_SETUP_MARGIN) CLOCK_LATENESS="$(TOP_CLOCK_LATENESS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
 	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 

@@ -416,20 +416,8 @@ proc clock_plan_after {} {
   }
   set target [expr {max($slices, [latest_group_ps])}]
   delay_loads [concat {*}[dict values $loads]] latest_group_ps $target common
-
-  # Lateness on the detailed routes
-  # CLOCK_LATENESS gives, for each group and for the slices, how much later (ps
-  # at SS) a routed and extracted run clocked its registers than this plan's
-  # placement estimate. Every group is padded by the latest group's lateness
-  # less its own, so that the groups meet on the routed top and not only here.
-  set lateness [dict create gated 0 strip 0 notch 0 channel 0 slices 0]
-  if {[info exists ::env(CLOCK_LATENESS)]} {
-    set lateness [dict merge $lateness $::env(CLOCK_LATENESS)]
-  }
-  set latest_lateness [tcl::mathfunc::max {*}[lmap tag [dict keys $loads] {dict get $lateness $tag}]]
   dict for {tag load} $loads {
-    set pad [expr {$latest_lateness - [dict get $lateness $tag]}]
-    delay_loads $load "dict get \[group_arrivals_ps\] $tag" [expr {$target + $pad}] $tag
+    delay_loads $load "dict get \[group_arrivals_ps\] $tag" $target $tag
   }
   # SLICE_CLOCK_OFFSET (ps, default 0) sets the slices' registers that much
   # after the top's. In R33 the slices' pins came out at 408 ps at SS after the
@@ -438,8 +426,7 @@ proc clock_plan_after {} {
   # so the slices' registers ended about 80 ps before the top's, and the top's
   # inputs into the slices were its worst paths after the lookup copies.
   set slice_offset [expr {[info exists ::env(SLICE_CLOCK_OFFSET)] ? $::env(SLICE_CLOCK_OFFSET) : 0}]
-  set slice_pad [expr {$latest_lateness - [dict get $lateness slices]}]
-  delay_loads clkbuf_slices/A {expr {[slice_pins_ps] + $::slice_latency_ps}} [expr {$target + $slice_offset + $slice_pad}] slices
+  delay_loads clkbuf_slices/A {expr {[slice_pins_ps] + $::slice_latency_ps}} [expr {$target + $slice_offset}] slices
   dict for {tag arrival} [group_arrivals_ps ff] {
     utl::report [format "clock plan: %s registers at %.1f ps at FF" $tag $arrival]
   }

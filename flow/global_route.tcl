@@ -141,6 +141,43 @@ if {[info exists ::env(SETUP_ON_ROUTES)]} {
   legalize
   global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_setup.rpt
 }
+
+# Clock pads for the detailed routes
+# Neither estimate sees what the detailed routes add to the clock: on R60's
+# routed top the south strip's registers came 65 ps earlier than the plan and
+# the central channel's 68 ps later. CLOCK_LATENESS gives each group's figure
+# (ps at SS), and each group's branch input gets delay cells worth the latest
+# group's lateness less its own. They go in after every repair, which thus
+# works on the balanced tree that the routed top will have.
+if {[info exists ::env(CLOCK_LATENESS)]} {
+  set lateness $::env(CLOCK_LATENESS)
+  set branch_inputs {strip clkspine_strip/A notch clkbuf_notch/A gated clkbuf_gates/A
+    channel clkbuf_channel/A slices clkbuf_slices/A}
+  set latest [tcl::mathfunc::max {*}[lmap {tag pin} $branch_inputs {
+    expr {$tag eq "slices" ? -1e9 : [dict get $lateness $tag]}}]]
+  global_route -start_incremental
+  foreach {tag pin} $branch_inputs {
+    set pad [expr {$latest - [dict get $lateness $tag]}]
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    estimate_parasitics -placement
+    set start [get_property [get_pins $pin] arrival_max_rise]
+    set added 0.0
+    set stages 0
+    while {$pad - $added > 5.0 && $stages < 12} {
+      incr stages
+      set cell [expr {$pad - $added > 75.0 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location \
+        -buffer_name clkpad_${tag}_$stages -net_name clknet_pad_${tag}_$stages
+      estimate_parasitics -placement
+      set added [expr {[get_property [get_pins $pin] arrival_max_rise] - $start}]
+    }
+    utl::report [format "clock pads: %s by %.1f ps in %d cells, for %.1f ps" $tag $added $stages $pad]
+  }
+  legalize
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_pads.rpt
+}
+
 check_placement
 global_connect
 write_guides $out/5_1_grt.guide
