@@ -699,3 +699,25 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - 740 (sign-off's check: 699)
      - 184,575 um2, 76%
      - `r28_top_pins.rst`
+   * - R61
+     - 9780cef, R54's slice (checksums renewed by hand)
+     - jarrah_corr
+     - global route; grid stacks of two cuts a layer, clock pads after the repairs (before the pads -90.8 ps in the last repair's table)
+     - -71.9 (after the pads)
+     - -1,045
+     - -54.8
+     - 0
+     -
+     - 184,578 um2, 76%
+     - `r29_top_lateness.rst`
+   * - R61 routed
+     - 9780cef (R61's global routes)
+     - jarrah_corr
+     - detailed route (seven passes, clean), ECO, extraction, GDS, sign-off of lvs, routing, slack, electrical, clocks and levels; setup met in every mode and corner, LVS passes
+     - +4.4 (sign-off)
+     - 0 (sign-off)
+     - -62.8 (sign-off, shift, SS)
+     - 0
+     - 0 (sign-off's check: 1)
+     - 184,578 um2, 76%
+     - `r29_top_lateness.rst`
