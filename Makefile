@@ -346,13 +346,15 @@ $(TOP)/5_1_grt.sum: flow/global_route.tcl flow/common.tcl constraints/jarrah_cor
 # cells and took setup from -32.1 to +0.4 ps (R59).
 # Setup margin of the last repair on the global routes (flow/global_route.tcl)
 TOP_SETUP_MARGIN := 30
-# Lateness of each clock group on the routed top against the clock plan's
-# placement estimate, in ps at SS (R60: group means on the flow's extraction
-# after the ECO stage, less the plan's), for the global route stage's clock
-# pads. The strip's feed, which runs along the sparse strip, came out 65 ps
-# early, and the channel's tree, which shares the dense channel with the
-# dispatch and the collection, 68 ps late.
-TOP_CLOCK_LATENESS := strip -65 notch -7 gated 31 channel 68 slices -42
+# Lateness of each clock group on the routed top, in ps at SS: its registers'
+# mean arrival on the flow's extraction after the ECO stage, less the clock
+# plan's placement estimate and the pad, for the global route stage's clock
+# pads (R61; the slices' from their pins plus the routed view's latency, and
+# cfg_clk's from the clock-tree script). On R60, which had no pads and the
+# grid's full-width stacks, the channel came 68 ps late and the strip 65 ps
+# early; with the thinner stacks the channel's clock nets run among fewer
+# detours, and R61's channel came 44 ps late.
+TOP_CLOCK_LATENESS := strip -82 notch -23 gated 8 channel 44 slices -35 cfg -1
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
 	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement SETUP_ON_ROUTES=$(TOP_SETUP_MARGIN) CLOCK_LATENESS="$(TOP_CLOCK_LATENESS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
 	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)

@@ -151,13 +151,22 @@ if {[info exists ::env(SETUP_ON_ROUTES)]} {
 # works on the balanced tree that the routed top will have.
 if {[info exists ::env(CLOCK_LATENESS)]} {
   set lateness $::env(CLOCK_LATENESS)
-  set branch_inputs {strip clkspine_strip/A notch clkbuf_notch/A gated clkbuf_gates/A
-    channel clkbuf_channel/A slices clkbuf_slices/A}
-  set latest [tcl::mathfunc::max {*}[lmap {tag pin} $branch_inputs {
-    expr {$tag eq "slices" ? -1e9 : [dict get $lateness $tag]}}]]
+  # cfg_clk's tree starts at the loads of its port's net
+  set cfg_loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm cfg_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend cfg_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  set branch_inputs [list strip clkspine_strip/A notch clkbuf_notch/A gated clkbuf_gates/A \
+    channel clkbuf_channel/A slices clkbuf_slices/A cfg $cfg_loads]
+  set latest [tcl::mathfunc::max {*}[lmap {tag loads} $branch_inputs {
+    expr {$tag in {slices cfg} ? -1e9 : [dict get $lateness $tag]}}]]
   global_route -start_incremental
-  foreach {tag pin} $branch_inputs {
+  foreach {tag loads} $branch_inputs {
+    if {![dict exists $lateness $tag]} continue
     set pad [expr {$latest - [dict get $lateness $tag]}]
+    set pin [lindex $loads 0]
     lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     estimate_parasitics -placement
@@ -167,7 +176,7 @@ if {[info exists ::env(CLOCK_LATENESS)]} {
     while {$pad - $added > 5.0 && $stages < 12} {
       incr stages
       set cell [expr {$pad - $added > 75.0 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location \
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $location \
         -buffer_name clkpad_${tag}_$stages -net_name clknet_pad_${tag}_$stages
       estimate_parasitics -placement
       set added [expr {[get_property [get_pins $pin] arrival_max_rise] - $start}]
