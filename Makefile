@@ -363,14 +363,16 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
 $(TOP)/5_2_route.sum: flow/detail_route.tcl $(TOP)/5_1_grt.odb FORCE
 	$(checksum)
 
-# Under make -j the top's detailed route waits for the slice's, so that the
-# two routers never share the cores. The top's clock nets are routed without
+# Under make signoff the top's detailed route runs beside the slice's, with
+# TOP_ROUTE_THREADS set so that the two fill the cores together: the slice's
+# route kept 3.9 of its 8 threads busy on average over its 2 h 54 min (R54),
+# and waiting for it put the top's 76 minutes after it. The top's clock nets are routed without
 # the tree's non-default rule: with the rule on 322 clock nets
 # (CLOCK_NDR_ROUTE=1, flow/detail_route.tcl), R60's first pass took 64
 # minutes and 13.4 CPU hours against R59's 33 minutes and 5.3, with twice
 # R59's spacing markers on M6 and M7, and its second pass ran three times
 # slower than R59's, so the route was stopped (runs/r28_top_pins.rst).
-$(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum | $(SLICE)/5_2_route.odb
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
 	$(call run,5_2_route,env $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) END_ITER=$(TOP_ROUTE_PASSES) $(OPENROAD) flow/detail_route.tcl)
 	@cat $(TOP)/reports/5_route_summary.txt
 

@@ -11,13 +11,15 @@ level_passed() {
 }
 
 # Layout and the slice's sign-off
-# One make builds both levels side by side: the top's flow runs beside the
-# slice's detailed route, and the slice's sign-off beside the top's route.
+# One make builds both levels side by side: the top's flow and its detailed
+# route run beside the slice's detailed route, at 11 threads against the
+# slice's 8, of which the slice keeps about four busy, and the slice's
+# sign-off runs beside the top's route.
 # The slice's verdict is judged below, so that an open slice does not stop
 # the top's layout.
 rm -f build/signoff/corr_slice.log build/signoff/jarrah_corr.log
 start=$SECONDS
-step layout make -j 3 gds-top views signoff-slice
+step layout make -j 3 TOP_ROUTE_THREADS=11 gds-top views signoff-slice
 echo "-- layout of both levels took $((SECONDS - start)) s"
 step slice-signoff level_passed corr_slice
 
