@@ -114,3 +114,4 @@ What the next run needs
 - The result path's 200 um crossings of the south row need more than one stage's drive, or a layer above M7, to meet the slew limit.
 - The tree's clock slew at `build_done_relay[5]` (185.8 ps at TT).
 - The hold ECO on the routed database needs a detailed route of the changed nets alone, which the router's incremental mode does not give here.
+- One unbroken `make signoff` from a clean checkout. The top's detailed route now runs beside the slice's (commit a210487), so the longest chain is the slice to its final views (about 3 h 40 min, 2 h 54 min of it the slice's detailed route in R54), then the top's ECO, extraction and GDS (about 15 minutes) and the top's sign-off (71 minutes for R36's), about 5 h 10 min against the five hours that closure allows.

@@ -117,7 +117,7 @@ The integration notes (doc/integration.rst) give what the chip around Jarrah-COR
 - R60 (runs/r28_top_pins.rst) found the router's hot spots in the result pins, which the pin placer had packed at the inner ends of their spans, and spread them evenly on M5. Its global route has no gcell over capacity and meets setup (+6.2 ps), and its router ended at 740 markers. Its first routed database was lost, since the detailed-route script changed while the router ran; the route was run again to the same 740 markers. Its partial sign-off run reads setup -78.3 ps (7 endpoints, into u_slice_6 and the trunk), hold -76.4 ps at the request inputs, output hold -16.2 ps at the result outputs, 22 LVS shorts and 699 routing markers, 520 of them touching a supply net on M3 under the M7 straps. Read group by group, the strip's registers came 65 ps earlier and the channel's 68 ps later on the detailed routes than the clock plan's estimate. R60 also routed the top's clock nets with the tree's non-default rule, which the clock class asks for: the router's first pass took 64 minutes against 33, with twice the spacing markers on M6 and M7, and the second ran three times slower, so that route was stopped and the rule is left off. The tree's spread on the detailed routes came from each group's lateness against the plan's estimate, 65 ps early for the strip and 68 ps late for the channel.
 - R61 (runs/r29_top_lateness.rst) pads each clock group by that lateness at the end of the global route, after every repair, and gives the grid's rail-to-M7 stacks two cuts a layer. Its detailed route ends clean in seven passes, LVS passes, setup meets in every mode and corner, the outputs meet, and the groups' mean arrivals meet within 16 ps. Hold still misses at the request inputs, whose first registers hang on late leaves of the channel's tree (-54.3 ps at FF), on the configuration registers' paths into the trunk, because cfg_clk got no pad (-51.4 ps), and on cfg_rst_n in shift (-62.8 ps). The slices' registers came 119 ps after the top's mean instead of 60, since the channel came only 44 ps late on R61's cleaner routes. R62 takes its pads from R61's lateness and pads cfg_clk too (commit d26e629); it had reached the detailed route when these figures were written.
 - The old floorplan was the first cause, and the top is re-planned (runs/r26_top_central.rst). The south row is mirrored, both rows' pins face one 45 um central channel with dispatch, collection and both trunks, and a 12 um south strip keeps the result output registers. The change was reviewed first (design review, FR-1 to FR-10). On the central channel, R55 to R59 found and fixed three causes at the global route: the core reset's synchronizer at the west edge, the reset pins' test-mode bypass timed at 909 ps in the flow, and a 70 ps hold margin that put delay cells on 7,285 scan inputs and ahead of the trunk's fan-out.
-- `make signoff` now builds both levels side by side, but one unbroken run from a clean checkout has not been made. R59 was built on R54's slice, copied with its checksums renewed by hand, and the slice rebuilds in a clean run since its flow files changed. The earlier clean runs came in two halves (R34 and R36).
+- `make signoff` now builds both levels side by side, the top's detailed route beside the slice's, but one unbroken run from a clean checkout has not been made. Its longest chain is estimated at about 5 h 10 min against the five hours that closure allows, most of it the slice's detailed route (2 h 54 min in R54). R59 was built on R54's slice, copied with its checksums renewed by hand, and the slice rebuilds in a clean run since its flow files changed. The earlier clean runs came in two halves (R34 and R36).
 - A hold ECO on the routed database, which inserts delay cells and re-routes their nets, is written but not in the flow: on the slice its re-route took as long as a full first routing pass and was not finished, and on R60's routed top the router took every net's guides as work and counted 387,414 markers a tenth into its first pass, so it was stopped.
 - The slice's port skew is closed: its clock plan gives the registers north of the left-feature pair branches of their own and balances every branch itself, and the rebuilt slice passes its own sign-off run (R54: port registers within 11.2 ps of the mean at SS, register skew 37.4 ps, setup +8.3 ps and hold +4.2 ps). The project's clock-tree script still fails on it, on insertion (332 ps against 300) and on clock slew (100.5 ps on 8 pins against 60); its skew is 41 ps at SS and 35 ps at FF. Until now that script's extracted parasitics never reached the timer and it read 75 ps; it now times the SPEF that it writes and fails on any unannotated clock net. runs/signoff.csv holds R54's slice figures.
 - The clock trees miss the project's limits (signoff/pending): slice insertion 332 ps against 300 and clock slew 100.5 ps on 8 pins against 60 (R54, routed); top core_clk insertion 667 to 774 ps at SS against 550 with 108 ps of skew, clock slew up to 201.8 ps on 316 pins, and port registers up to 51.5 ps from the mean against 45.5 (R61, routed). In the central channel the slices' spine is about 490 um instead of 630, and the trees met at 590 to 668 ps at SS on R59's global routes, still over 550, since the slice adds about 290 ps.
