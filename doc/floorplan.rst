@@ -303,7 +303,7 @@ At the top, the slices' clock pins get a spine of their own. A trunk of BUFx12f 
 
 The top's registers form four groups, and the builder makes a tree for each behind a branch buffer of its own: the clock gates, and the plain registers of the south strip, the west notch and the central channel. On a single tree the builder balanced neither the gated registers against the plain ones nor the notch against the strip, because the slices stand in the way of its H-tree: in R14 the gated registers came about 330 ps after the plain ones and the notch about 140 ps after the strip. The south strip's branch buffer stands in the strip at the middle of its registers, and a repeated run feeds it from the clock pin, down the notch and east along the strip. Fed from the pin by the builder, the strip's tree crossed the south row on unbuffered wires, one stage took 329 ps at FF, and the result output registers spread over 461 ps (R42). Each tree is built with a buffer at least every 50 um, so that its delay is mostly in cells and scales between corners as the delay cells do.
 
-The slice's registers lie the slice's own latency behind its clock pin (280 ps mean at SS in the views of its global route), so they are the latest group. After the trees the flow measures every group and delays the early ones, one cell at a time, until all meet within about 15 ps at SS. The delay that all four top groups need goes ahead of all of them, so that the paths between groups share it and derating takes no margin from them. Each delay chain stands beside its driver and ends in a strong buffer, so that no delay cell drives a long wire. The placement estimate does not see what the detailed routes add. On R60's routed top the strip's registers came 65 ps earlier than the estimate, since the strip's feed runs along the sparse south strip, and the channel's registers 68 ps later, since their tree shares the dense channel with the dispatch and the collection (the clock gates +31 ps, the notch -7 ps and the slices -42 ps). The global route stage therefore pads every group's branch input, after its last repair, by the latest group's lateness less its own (TOP_CLOCK_LATENESS in the Makefile), so that the groups meet on the routed top. The repairs before it work on the balanced tree that the routed top is meant to have, and would otherwise mend hold and setup misses that the routes take away again. `cfg_clk` is then delayed to the same arrival, because the paths between the two clocks are timed in both directions within one `core_clk` period. The tree builder itself is run without the slices' insertion delays: with them it balanced every other branch against the slices with 3,686 delay buffers (run R10).
+The slice's registers lie the slice's own latency behind its clock pin (280 ps mean at SS in the views of its global route), so they are the latest group. After the trees the flow measures every group and delays the early ones, one cell at a time, until all meet within about 15 ps at SS. The delay that all four top groups need goes ahead of all of them, so that the paths between groups share it and derating takes no margin from them. Each delay chain stands beside its driver and ends in a strong buffer, so that no delay cell drives a long wire. The placement estimate does not see what the detailed routes add. On R60's routed top the strip's registers came 65 ps earlier than the estimate, since the strip's feed runs along the sparse south strip, and the channel's registers 68 ps later, since their tree shares the dense channel with the dispatch and the collection (the clock gates +31 ps, the notch -7 ps and the slices -42 ps). The global route stage therefore pads every group's branch input, after its last repair, by the latest group's lateness less its own (TOP_CLOCK_LATENESS in the Makefile), so that the groups meet on the routed top. The repairs before it work on the balanced tree that the routed top is meant to have, and would otherwise mend hold and setup misses that the routes take away again. `cfg_clk` gets a pad of its own at its port net's loads, since it was balanced to core_clk's mean on the estimate and came 50 ps early once the core_clk groups were padded (R61). The figures come from the latest routed run, because the lateness moves with the routes: R60's channel came 68 ps late and R61's, with the thinner grid stacks and fewer detours, 44 ps. `cfg_clk` is then delayed to the same arrival, because the paths between the two clocks are timed in both directions within one `core_clk` period. The tree builder itself is run without the slices' insertion delays: with them it balanced every other branch against the slices with 3,686 delay buffers (run R10).
 
 .. list-table:: Mean clock arrival after the `core_clk` pin, run R47 (placement estimate, slice views of R34's global route)
    :header-rows: 1
