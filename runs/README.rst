@@ -721,3 +721,14 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - 0 (sign-off's check: 1)
      - 184,578 um2, 76%
      - `r29_top_lateness.rst`
+   * - R62 routed
+     - d26e629 (R61's tree)
+     - jarrah_corr
+     - global route with pads from R61's lateness and cfg_clk padded, detailed route (eight passes at 11 threads, clean), ECO, extraction, GDS, sign-off of lvs, routing, slack, electrical, clocks and levels; routing check and LVS pass
+     - -37.0 (sign-off, 1 endpoint)
+     - -37 (sign-off)
+     - -82.3 (sign-off, shift, SS)
+     - 0
+     - 0 (sign-off's check: 0)
+     - 184,578 um2, 76%
+     - `r29_top_lateness.rst`

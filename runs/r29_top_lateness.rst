@@ -115,3 +115,16 @@ What the next run needs
 - The tree's clock slew at `build_done_relay[5]` (185.8 ps at TT).
 - The hold ECO on the routed database needs a detailed route of the changed nets alone, which the router's incremental mode does not give here.
 - One unbroken `make signoff` from a clean checkout. The top's detailed route now runs beside the slice's (commit a210487), so the longest chain is the slice to its final views (about 3 h 40 min, 2 h 54 min of it the slice's detailed route in R54), then the top's ECO, extraction and GDS (about 15 minutes) and the top's sign-off (71 minutes for R36's), about 5 h 10 min against the five hours that closure allows.
+
+R62: pads from R61's lateness, and cfg_clk padded
+-------------------------------------------------
+
+R62 is the flow of commit d26e629 from R61's clock tree: the global route stage's pads take R61's lateness (strip 122 ps in 4 cells, notch 76 in 4, clock gates 38 in 2, slices 84 in 2, cfg_clk 57 in 3). Its detailed route ran at 11 threads, beside a DRC run on R61's GDS for its first half hour and a run of the landing check, so its passes differ from R61's: it ended clean in its eighth pass (16,209, 2,941, 2,177, 93, 39, 38, 38 and 0 markers, 99 minutes). On the flow's extraction after the ECO stage, setup misses by 32.3 ps on one endpoint and hold by 54.5 ps (TNS -0.22 ns, R61: -3.65 ns), and the groups' means lie within 10 ps (strip 656.7, notch 666.7, gates 664.0 and channel 658.4 ps at SS). The clock-tree script reads the slices' registers 72 ps after the top's mean (R61: 119 ps) and cfg_clk 10 ps after core_clk's mean (R61: 50 ps before).
+
+Its partial sign-off run (lvs, routing, slack, electrical, clocks and levels, 15 minutes; runs/logs/r62_top_signoff.txt):
+
+- The routing check passes, and LVS passes. Both items fail only on their stale pending rows, which are removed.
+- Setup misses by 37.0 ps at SS on one endpoint, from `scan_in[12]` into `u_slice_6/scan_in[0]`, in func mode.
+- Hold misses on 39 endpoints at FF (R61: 224), the worst still `lookup_req_data[3]` into `tail_data[3]` (-54.5 ps), and the configuration registers' paths into the trunk meet. `cfg_rst_n` into its synchronizer in shift mode misses by 82.3 ps (R61: 62.8 ps), since cfg_clk's pad moved its synchronizer's clock later against the pin.
+- The port skew is 52.8 ps at SS on the same 2 registers, and the clock slew 186.0 ps at TT on the same 8 pins.
+- 232 pins over the slew limit at SS, the same crossings of the south row.

@@ -10,7 +10,7 @@ The picture is the routed slice of run R16 (commit c6b4747 and the ECO stage of 
 
 The second picture is the routed top of run R61 (the flow of commit 9780cef on R54's slice) on its outline of 540.756 x 450.9 um, cells only: the eight slices (blue) in two rows, the north row in R0 and the south row mirrored, the central channel between them with the dispatch, the trunks and the result collection, the west notch with the feature ingress, and the south strip with the result output registers under the result pins.
 
-The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice passes its own sign-off run, `SIGNOFF PASS corr_slice: 28 passed` on R54's layout (runs/r23_slice_clock.rst, figures in runs/signoff.csv). The top is re-planned round one central channel between the slice rows, with the south row mirrored so that both rows' pins face it (doc/floorplan.rst, Top level; runs/r26_top_central.rst). With the core reset's synchronizer pinned beside the dispatch, the reset pins' test-mode bypass kept out of the flow's setup repair, a hold margin of 20 ps and a last setup repair on the global routes, the top meets setup on its global routes (+0.4 ps at SS, R59, runs/r27_top_reset.rst). R59 is the first central-channel top routed in detail, on R54's slice. Its router leaves 2,216 markers after four passes (R36: 4,138), most of them in the channel beside the dispatch, and its partial sign-off run reads setup -131.9 ps and hold -40.8 ps (R36: -662.8 and -78.7 ps), 80 LVS shorts with VDD to VSS among them, and 501 pins over the slew limit. The tree, which met at 590 to 668 ps at SS on the global routes, spread to 548 to 722 ps on the detailed routes, where the top's clock nets run without the tree's non-default rule. R60 spread the result pins evenly over their spans, since packed at their inner ends they drew the collection and its repeaters into two hot spots, and its global route was the first at the top with no gcell over capacity (runs/r28_top_pins.rst). R61 (runs/r29_top_lateness.rst) gives the grid's stacks from the rails to the M7 straps two cuts a layer, which frees the M3 tracks under the straps, and pads each clock group at the end of the global route by the lateness that R60's detailed routes showed. Its detailed route is the first at the top to end clean (no marker after seven passes, 76 minutes), LVS passes, and sign-off's routing check reads one corner-spacing marker. Setup meets in both modes at SS, TT and FF (+4.4 ps), the outputs meet setup and hold, and the port registers lie within 51.5 ps of the mean (R60: 113.4 ps). Still open on the top: hold at the request inputs (-54.3 ps at FF), on the configuration registers' paths into the trunk (-51.4 ps, since cfg_clk got no pad) and on cfg_rst_n in shift (-62.8 ps), 220 pins over the slew limit on the result path's crossings of the south row, clock slew on 8 pins, the project's clock-tree limits, and the DRC deck, flat timing and the full sign-off run, which have not judged the central-channel layout. R59 to R61 were built in build folders whose slice checksums were renewed by hand, so one unbroken `make signoff` from a clean checkout has not been run yet.
+The design is **not signed off**. The RTL is frozen (commit 398ea3b, with the later changes listed in the specification, section RTL freeze), and both outlines follow from it: 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top (specification, section Size). The slice passes its own sign-off run, `SIGNOFF PASS corr_slice: 28 passed` on R54's layout (runs/r23_slice_clock.rst, figures in runs/signoff.csv). The top is re-planned round one central channel between the slice rows, with the south row mirrored so that both rows' pins face it (doc/floorplan.rst, Top level; runs/r26_top_central.rst). With the core reset's synchronizer pinned beside the dispatch, the reset pins' test-mode bypass kept out of the flow's setup repair, a hold margin of 20 ps and a last setup repair on the global routes, the top meets setup on its global routes (+0.4 ps at SS, R59, runs/r27_top_reset.rst). R59 is the first central-channel top routed in detail, on R54's slice. Its router leaves 2,216 markers after four passes (R36: 4,138), most of them in the channel beside the dispatch, and its partial sign-off run reads setup -131.9 ps and hold -40.8 ps (R36: -662.8 and -78.7 ps), 80 LVS shorts with VDD to VSS among them, and 501 pins over the slew limit. The tree, which met at 590 to 668 ps at SS on the global routes, spread to 548 to 722 ps on the detailed routes, where the top's clock nets run without the tree's non-default rule. R60 spread the result pins evenly over their spans, since packed at their inner ends they drew the collection and its repeaters into two hot spots, and its global route was the first at the top with no gcell over capacity (runs/r28_top_pins.rst). R61 (runs/r29_top_lateness.rst) gives the grid's stacks from the rails to the M7 straps two cuts a layer, which frees the M3 tracks under the straps, and pads each clock group at the end of the global route by the lateness that R60's detailed routes showed. Its detailed route is the first at the top to end clean (no marker after seven passes, 76 minutes), LVS passes, and sign-off's routing check reads one corner-spacing marker. Setup meets in both modes at SS, TT and FF (+4.4 ps), the outputs meet setup and hold, and the port registers lie within 51.5 ps of the mean (R60: 113.4 ps). Still open on the top: hold at the request inputs (-54.3 ps at FF), on the configuration registers' paths into the trunk (-51.4 ps, since cfg_clk got no pad) and on cfg_rst_n in shift (-62.8 ps), 220 pins over the slew limit on the result path's crossings of the south row, clock slew on 8 pins, the project's clock-tree limits, and the DRC deck, flat timing and the full sign-off run, which have not judged the central-channel layout. R62, with its pads taken from R61's lateness and cfg_clk padded too, also routes clean, passes sign-off's routing check and LVS, misses setup by 37.0 ps on one endpoint and hold on 39 endpoints at FF, and misses cfg_rst_n's hold in shift by 82.3 ps (runs/r29_top_lateness.rst). R59 to R61 were built in build folders whose slice checksums were renewed by hand, so one unbroken `make signoff` from a clean checkout has not been run yet.
 
 ## Targets
 
@@ -34,7 +34,7 @@ Figures are from the runs listed in runs/README.rst: R1 (commit 66275dd) for fun
 | Top IR drop | at most 2.0% (the top's share of 3%) | 1.70% on VDD and 1.73% on VSS, fed at 99 bumps a rail on a 50 um grid (R46, on R36's layout); 0.65% and 0.78% when fed over whole M9 straps as before | met |
 | Top setup and hold | met | R61, routed and extracted, in sign-off: setup met in both modes at SS, TT and FF (+4.4 ps), outputs met; hold -54.3 ps at FF in func (224 endpoints, the request inputs into the queue's tail), -51.4 ps at SS in func (the configuration registers into the trunk) and -62.8 ps at SS in shift (cfg_rst_n). R60: setup -78.3 ps, hold -76.4 ps. R36 (old floorplan): setup -662.8 ps | open (hold) |
 | Top global route | no overflow (DR-10) | 0 gcells over capacity on every layer, with 1.101 million um of wire (R61) and 1.106 million um (R60, the result pins spread evenly); 34 at the slices' corners in R57 to R59, 8 (R42) and 10 (R47); the old floorplan left 3,387 (R35, R36) | met (R60, R61; not yet in a clean `make signoff`) |
-| Top detailed route and DRC | no violations | 0 markers after seven passes (R61), sign-off's routing check 1 (a corner spacing on M3) and LVS passes; R60: 740 after four passes, 699 in the routing check and 22 LVS shorts; R36 on the old floorplan: 4,138, and the DRC deck found 320 markers in 16 rules that stock blocks do not break (R36's full sign-off run; not yet run on a central-channel GDS) | open (DRC deck, routing check) |
+| Top detailed route and DRC | no violations | 0 markers after seven passes (R61) and eight (R62); sign-off's routing check and LVS pass on R62, and R61's routing check has 1 corner spacing on M3; R60: 740 after four passes, 699 in the routing check and 22 LVS shorts; R36 on the old floorplan: 4,138, and the DRC deck found 320 markers in 16 rules that stock blocks do not break (R36's full sign-off run; not yet run on a central-channel GDS) | open (DRC deck) |
 | SLVT share | at most 35% of cells | 5.1% slice (R16), 13.0% top routed (R36) | met |
 | Keep-out, pin sides, layers | specification's floorplan | the floorplan check passes on the routed slice (R16, R34: 12 of 12), on the routed top of the old floorplan (R36: 13 of 13) and on the central channel's placement (R47: 13 of 13); with the scan ends of R53 it has 14 items and passes all of them on R53's tree and on the routed tops of R59, R60 and R61. It fails on R36's placement, whose south row is not mirrored, and on R47's, whose slice chains end on their ports | met on R61's routed top |
 | Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R16, R34); top with all eight routed slices, 20 chains and 59,960 scan flops flushed on the routed top of R36 | met |
@@ -115,7 +115,7 @@ The integration notes (doc/integration.rst) give what the chip around Jarrah-COR
 
 - The top's central-channel layout (R59, runs/r27_top_reset.rst) is routed but not clean. Its partial sign-off run reads setup -131.9 ps at SS and -133.4 ps at lookup_res_valid, hold -40.8 ps at FF and -63.7 ps in shift, 80 LVS shorts (VDD to VSS among them), 501 pins over the slew limit and port registers up to 99.8 ps from the mean. The router leaves 2,216 markers, gathered in the channel beside the pinned dispatch and reset registers. The port enable still reaches the result-valid gate in the strip in one 215 um stage, and the tree spreads from 590 to 668 ps on the global routes to 548 to 722 ps on the detailed routes, because the top's clock nets are routed without the tree's non-default rule. The DRC deck, IR, power, function and the project's flat timing and scan flush were not run on R59.
 - R60 (runs/r28_top_pins.rst) found the router's hot spots in the result pins, which the pin placer had packed at the inner ends of their spans, and spread them evenly on M5. Its global route has no gcell over capacity and meets setup (+6.2 ps), and its router ended at 740 markers. Its first routed database was lost, since the detailed-route script changed while the router ran; the route was run again to the same 740 markers. Its partial sign-off run reads setup -78.3 ps (7 endpoints, into u_slice_6 and the trunk), hold -76.4 ps at the request inputs, output hold -16.2 ps at the result outputs, 22 LVS shorts and 699 routing markers, 520 of them touching a supply net on M3 under the M7 straps. Read group by group, the strip's registers came 65 ps earlier and the channel's 68 ps later on the detailed routes than the clock plan's estimate. R60 also routed the top's clock nets with the tree's non-default rule, which the clock class asks for: the router's first pass took 64 minutes against 33, with twice the spacing markers on M6 and M7, and the second ran three times slower, so that route was stopped and the rule is left off. The tree's spread on the detailed routes came from each group's lateness against the plan's estimate, 65 ps early for the strip and 68 ps late for the channel.
-- R61 (runs/r29_top_lateness.rst) pads each clock group by that lateness at the end of the global route, after every repair, and gives the grid's rail-to-M7 stacks two cuts a layer. Its detailed route ends clean in seven passes, LVS passes, setup meets in every mode and corner, the outputs meet, and the groups' mean arrivals meet within 16 ps. Hold still misses at the request inputs, whose first registers hang on late leaves of the channel's tree (-54.3 ps at FF), on the configuration registers' paths into the trunk, because cfg_clk got no pad (-51.4 ps), and on cfg_rst_n in shift (-62.8 ps). The slices' registers came 119 ps after the top's mean instead of 60, since the channel came only 44 ps late on R61's cleaner routes. R62 takes its pads from R61's lateness and pads cfg_clk too (commit d26e629); it had reached the detailed route when these figures were written.
+- R61 (runs/r29_top_lateness.rst) pads each clock group by that lateness at the end of the global route, after every repair, and gives the grid's rail-to-M7 stacks two cuts a layer. Its detailed route ends clean in seven passes, LVS passes, setup meets in every mode and corner, the outputs meet, and the groups' mean arrivals meet within 16 ps. Hold still misses at the request inputs, whose first registers hang on late leaves of the channel's tree (-54.3 ps at FF), on the configuration registers' paths into the trunk, because cfg_clk got no pad (-51.4 ps), and on cfg_rst_n in shift (-62.8 ps). The slices' registers came 119 ps after the top's mean instead of 60, since the channel came only 44 ps late on R61's cleaner routes. R62 takes its pads from R61's lateness and pads cfg_clk too (commit d26e629, the flow of main). Its detailed route also ends clean, and sign-off's routing check and LVS pass. The groups' means meet within 10 ps, cfg_clk lies 10 ps from core_clk's mean and the slices' registers 72 ps after the top's. Hold misses on 39 endpoints at FF instead of 224 (the request inputs, -54.5 ps), the configuration registers' paths meet, cfg_rst_n in shift misses by 82.3 ps, and setup misses by 37.0 ps on one endpoint (scan_in[12] into u_slice_6).
 - The old floorplan was the first cause, and the top is re-planned (runs/r26_top_central.rst). The south row is mirrored, both rows' pins face one 45 um central channel with dispatch, collection and both trunks, and a 12 um south strip keeps the result output registers. The change was reviewed first (design review, FR-1 to FR-10). On the central channel, R55 to R59 found and fixed three causes at the global route: the core reset's synchronizer at the west edge, the reset pins' test-mode bypass timed at 909 ps in the flow, and a 70 ps hold margin that put delay cells on 7,285 scan inputs and ahead of the trunk's fan-out.
 - `make signoff` now builds both levels side by side, the top's detailed route beside the slice's, but one unbroken run from a clean checkout has not been made. Its longest chain is estimated at about 5 h 10 min against the five hours that closure allows, most of it the slice's detailed route (2 h 54 min in R54). R59 was built on R54's slice, copied with its checksums renewed by hand, and the slice rebuilds in a clean run since its flow files changed. The earlier clean runs came in two halves (R34 and R36).
 - A hold ECO on the routed database, which inserts delay cells and re-routes their nets, is written but not in the flow: on the slice its re-route took as long as a full first routing pass and was not finished, and on R60's routed top the router took every net's guides as work and counted 387,414 markers a tenth into its first pass, so it was stopped.
