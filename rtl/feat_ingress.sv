@@ -96,13 +96,34 @@ module feat_ingress (
   assign right_count_step = right_count + 11'd1;
   assign right_count_next = right_accept ? right_count_step : right_count;
 
+  // Every right beat carries its own row's buffer and correlation shift, as they
+  // stood when the row's first beat was accepted: the row sequencer moves on to the
+  // next buffer at that beat, and CORR_SHIFT may be written during the row.
+  logic        row_buffer_q;
+  logic [3:0]  row_shift_q;
+  logic        beat_buffer;
+  logic [3:0]  beat_shift;
+
+  assign beat_buffer = row_start ? row_buffer : row_buffer_q;
+  assign beat_shift = row_start ? corr_shift : row_shift_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_buffer_q <= 1'b0;
+      row_shift_q <= '0;
+    end else if (row_start) begin
+      row_buffer_q <= row_buffer;
+      row_shift_q <= corr_shift;
+    end
+  end
+
   two_entry_fifo #(
     .WIDTH (145)
   ) u_right_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (right_accept),
-    .push_data  ({corr_shift, row_buffer, row_start, right_count, right_feat_tdata}),
+    .push_data  ({beat_shift, beat_buffer, row_start, right_count, right_feat_tdata}),
     .pop        (right_pop),
     .head_valid (right_valid),
     .head_data  (right_head),
