@@ -243,9 +243,18 @@ TOP_MAX_SLEW := 320
 # gives the strip a clock branch of its own, and there 70 ps put delay cells
 # on 7,285 scan inputs (15,488 in all) and two of them ahead of the trunk's
 # fan-out to the east slices. With 20 ps the global route stage inserted
-# 3,723 and hold on the routes came out at -21.6 ps (R58), which the ECO
-# stage mends on the routed top.
+# 3,723 and hold on the routes came out at -21.6 ps (R58). No hold repair runs
+# after the global route: the ECO stage only swaps cells to SLVT on setup paths
+# and back where that breaks hold, so any hold miss on the routes stays.
 TOP_HOLD_MARGIN := 20
+
+# Ports whose first registers get TOP_HOLD_PORT_MARGIN (ps) more hold margin in
+# the global route stage's repair (flow/global_route.tcl). Their registers hang
+# on late leaves of the central channel's tree, and their paths from the pins
+# missed hold by 54 ps at FF on the routes of R61 and R62, where the repair on
+# the estimate had left them 20 ps. 80 ps covers that and keeps 20 ps.
+TOP_HOLD_PORTS := lookup_req_valid lookup_req_data*
+TOP_HOLD_PORT_MARGIN := 80
 
 # Setup slack on the estimate that a hold buffer of the top must leave. R31's
 # global routes missed setup by 110 to 161 ps on paths that hold buffers had
@@ -349,14 +358,17 @@ TOP_SETUP_MARGIN := 30
 # Lateness of each clock group on the routed top, in ps at SS: its registers'
 # mean arrival on the flow's extraction after the ECO stage, less the clock
 # plan's placement estimate and the pad, for the global route stage's clock
-# pads (R61; the slices' from their pins plus the routed view's latency, and
+# pads (the slices' from their pins plus the routed view's latency, and
 # cfg_clk's from the clock-tree script). On R60, which had no pads and the
 # grid's full-width stacks, the channel came 68 ps late and the strip 65 ps
-# early; with the thinner stacks the channel's clock nets run among fewer
-# detours, and R61's channel came 44 ps late.
-TOP_CLOCK_LATENESS := strip -82 notch -23 gated 8 channel 44 slices -35 cfg -1
+# early, and R61's channel came 44 ps late. R62, padded by R61's figures, put
+# the groups' means within 10 ps (strip 656.7, notch 666.7, gates 664.0 and
+# channel 658.4 ps), the slices 72 ps after the top's mean where the plan sets
+# 60, and cfg_clk 10 ps after core_clk. Each figure below is R61's moved by
+# that remainder.
+TOP_CLOCK_LATENESS := strip -87 notch -18 gated 11 channel 41 slices -23 cfg 9
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
-	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement SETUP_ON_ROUTES=$(TOP_SETUP_MARGIN) CLOCK_LATENESS="$(TOP_CLOCK_LATENESS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
+	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement SETUP_ON_ROUTES=$(TOP_SETUP_MARGIN) CLOCK_LATENESS="$(TOP_CLOCK_LATENESS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_PORTS="$(TOP_HOLD_PORTS)" HOLD_PORT_MARGIN=$(TOP_HOLD_PORT_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
 	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 

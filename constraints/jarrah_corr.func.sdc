@@ -41,6 +41,11 @@ if {![info exists ::flow_scan_free]} {
   # which shift at 10 ns. Sign-off holds scan_enable at 0 and times none of it.
   set_multicycle_path -setup 10 -from [get_ports scan_in*]
   set_multicycle_path -hold -end 9 -from [get_ports scan_in*]
+
+  # A slice's scan_in pin keeps the setup check of its first flop's SI, which
+  # sign-off times in functional mode, so those paths keep one cycle here.
+  set_multicycle_path -setup 1 -from [get_ports scan_in*] -to [get_pins u_slice_*/scan_in*]
+  set_multicycle_path -hold -end 0 -from [get_ports scan_in*] -to [get_pins u_slice_*/scan_in*]
 }
 
 # Drivers and loads

@@ -20,9 +20,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Shift mode
 # scan_enable is held at 1 while the chains shift
 set_case_analysis 1 [get_ports scan_enable]
-# test_mode is 1 throughout scan test, so the reset pins reach their domains
-# through the synchronizer bypass and are timed as data
+# test_mode is 1 throughout scan test and bypasses both reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both reset pins inactive while the chains shift. No flop
+# captures its D pin with scan_enable at 1, but the scan flop's Liberty keeps
+# the D pin's hold check, and from cfg_rst_n into its synchronizer's first
+# stage, clocked late on the cfg_clk tree, that check missed by 82 ps (R62).
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
 
 # Drivers and loads
 if {![info exists ::sdc_no_drivers]} {
@@ -32,9 +36,7 @@ if {![info exists ::sdc_no_drivers]} {
 set_load 4 [all_outputs]
 
 # Port budgets
-# Every port gets 40% of the shift period outside, against its own clock, so
-# that the reset pins, which reach some outputs through the test-mode bypass,
-# still leave the path a fifth of the period.
+# Every port gets 40% of the shift period outside, against its own clock.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]

@@ -120,7 +120,30 @@ estimate_parasitics -$timing_estimate
 # out (GRT-0013, a merged net missing from the router's structures).
 set setup_args [expr {[info exists ::env(KEEP_BUFFERS)] ? {-skip_buffer_removal} : {}}]
 repair_timing -setup -repair_tns 100 -max_utilization 85 {*}$setup_args
+
+# Hold margin of the request inputs
+# The request inputs' first registers hang on leaves of the central channel's
+# tree that the detailed routes made up to 52 ps later than the registers'
+# mean, which neither estimate shows, and their paths from the pins missed
+# hold by 54 ps at FF (R61, R62). HOLD_PORT_MARGIN gives the registers behind
+# HOLD_PORTS that much more hold uncertainty (ps) for this repair only. A
+# pin's uncertainty replaces the clock's, so it is added to the clock's 8 ps.
+set margin_pins {}
+if {[info exists ::env(HOLD_PORT_MARGIN)]} {
+  foreach pin [get_fanout -from [get_ports $::env(HOLD_PORTS)] -endpoints_only -flat] {
+    if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> register]} continue
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {[llength $clock_pin] && [lsearch -exact $margin_pins $clock_pin] < 0} {
+      lappend margin_pins $clock_pin
+    }
+  }
+  set_clock_uncertainty -hold [expr {8 + $::env(HOLD_PORT_MARGIN)}] $margin_pins
+  utl::report "hold margin: $::env(HOLD_PORT_MARGIN) ps more at [llength $margin_pins] registers behind $::env(HOLD_PORTS)"
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_utilization 85
+if {[llength $margin_pins]} {
+  unset_clock_uncertainty -hold $margin_pins
+}
 if {$timing_estimate ne "placement"} {
   global_route -start_incremental
 }
