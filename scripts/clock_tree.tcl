@@ -6,11 +6,10 @@
 set corner $::env(CORNER)
 
 # Limits in ps. The clock-pin slew is sign-off's bar at the typical corner,
-# held here at the slow and fast corners as well. Insertion delay and the early
-# branch are judged at the slow corner, where the tree is planned.
+# held here at the slow and fast corners as well. Insertion delay is judged
+# at the slow corner, where the tree is planned.
 set slew_limit 60
 set skew_limit 50
-set early_limit 150
 array set insertion_limit {corr_slice 300 jarrah_corr 550}
 
 source build/kit/kit.tcl
@@ -183,17 +182,6 @@ if {$routed} {
     [llength $clock_drivers] [expr {$unannotated + $partial}]]
 }
 
-# Result output registers sit on their own early branch
-set early_patterns {lookup_res_* u_result_collect.res_valid_q*}
-proc early {pin} {
-  foreach pattern $::early_patterns {
-    if {[string match $pattern $pin]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc spread {values} {
   set sorted [lsort -real $values]
   set sum 0.0
@@ -209,7 +197,6 @@ set figures {}
 # Insertion delay and skew at the registers of each clock
 foreach port $tree_ports {
   set balanced {}
-  set branch {}
   foreach item $register_pins {
     lassign $item source pin
     if {$source ne $port} continue
@@ -218,11 +205,7 @@ foreach port $tree_ports {
       lappend faults "$pin has no clock arrival"
       continue
     }
-    if {[early $pin]} {
-      lappend branch $arrival
-    } else {
-      lappend balanced $arrival
-    }
+    lappend balanced $arrival
   }
   if {[llength $balanced] == 0} {
     lappend faults "$port reaches no register"
@@ -238,13 +221,6 @@ foreach port $tree_ports {
   }
   if {$corner eq "SS" && $most > $insertion_limit($design)} {
     lappend faults [format "%s insertion %.0f ps" $port $most]
-  }
-  if {[llength $branch]} {
-    lassign [spread $branch] least mean most
-    lappend figures [format "early branch %.0f to %.0f ps at %d registers" $least $most [llength $branch]]
-    if {$corner eq "SS" && $most > $early_limit} {
-      lappend faults [format "early branch %.0f ps" $most]
-    }
   }
 }
 
