@@ -21,7 +21,7 @@ mkdir -p build/ci
 step top-function signoff_step build/ci/top_function.log signoff/jarrah_corr.toml \
   --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
 step slice-function signoff_step build/ci/slice_function.log signoff/corr_slice.toml \
-  --only lock,design,bench,coverage -j 8 --out build/signoff/ci_slice_function
+  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_slice_function
 
 # Reference model and four-state reset
 step model python3 -m unittest discover -s model
