@@ -449,11 +449,13 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# The slice's sign-off run, which make signoff starts beside the top's route.
-# Its verdict is read from build/signoff/corr_slice.log.
+# The slice's sign-off run, which make signoff starts once the slice's GDS is
+# written, beside the top's last stages. It must end before the top's run,
+# whose levels check reads it. At three jobs it took 42 minutes (R54), most
+# of them in mutants and DRC. Its verdict is read from build/signoff/corr_slice.log.
 .PHONY: signoff-slice
 signoff-slice: $(SLICE)/6_final.gds
-	scripts/signoff_level.sh corr_slice 2
+	scripts/signoff_level.sh corr_slice 6
 
 flat-timing:
 	scripts/flat_timing.sh build/signoff/jarrah_corr build/signoff/corr_slice

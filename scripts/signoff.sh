@@ -14,7 +14,7 @@ level_passed() {
 # One make builds both levels side by side: the top's flow and its detailed
 # route run beside the slice's detailed route, at 11 threads against the
 # slice's 8, of which the slice keeps about four busy, and the slice's
-# sign-off runs beside the top's route.
+# sign-off runs beside the top's last stages once the slice's GDS is written.
 # The slice's verdict is judged below, so that an open slice does not stop
 # the top's layout.
 rm -f build/signoff/corr_slice.log build/signoff/jarrah_corr.log
