@@ -104,7 +104,7 @@ The logic around the block must keep to these rules:
 - The feature source must drive the two streams independently. A source that holds one stream back because the other is not ready deadlocks at each row start, because right pixel 0 is taken only after left pixel 63. The left stream should be free to run 64 pixels or more ahead of the right.
 - The consumer of `lookup_res_*` must take a result in each cycle in which `lookup_res_valid` is high, because the port has no ready.
 - Buffers must be released in the order in which their rows were built. A source that releases the newer buffer first and then asks for it again deadlocks.
-- After `core_rst_n`, both feature sources must restart at the first beat of a row, and the lookup source must be reset with the block, because the block drops queued and in-flight lookups without a result.
+- After `core_rst_n`, both feature sources must restart at the first beat of a row, and the lookup source must be reset with the block, because the block drops queued and in-flight lookups.
 - Only `core_rst_n` ends the halt after a framing error (Jarrah-CORR interface, Feature streams), so the chip needs a way to assert it in operation and not only at power-up.
 - An AXI4-Lite transaction that is pending at `cfg_rst_n` gets no response, so the register master must be reset with `cfg_rst_n` or give the transaction up.
 - `cfg_clk` must be `core_clk` divided by two and in phase with it (see Clocks).
@@ -159,12 +159,12 @@ Both resets are active low and asynchronous at the pins, which stand at the bott
      - First access after release
    * - `core_rst_n`
      - 16 `core_clk` cycles
-     - Both pyramid buffers become FREE, queued and in-flight lookups are dropped without a result, stream framing and the halt after a framing error are cleared, and the event counters return to 0. The `cfg_clk` registers keep their values, ERROR included, and AXI4-Lite runs on.
-     - `left_feat_tready`, `right_feat_tready` and `lookup_req_ready` rise 5 `core_clk` cycles after release, and a transfer offered in that cycle is accepted. A lookup taken then waits in the queue until the first row after the reset is built.
+     - Both pyramid buffers become FREE, queued and in-flight lookups are dropped (the last result that still appears is given in the Jarrah-CORR interface, Where requests meet), stream framing and the halt after a framing error are cleared, and the event counters return to 0. The `cfg_clk` registers keep their values, ERROR included, and AXI4-Lite runs on.
+     - `left_feat_tready` and `lookup_req_ready` rise after the fifth `core_clk` edge that samples the pin high, so a transfer offered for the sixth edge is accepted. `right_feat_tready` rises once left pixel 63 of the first row has been accepted. A lookup taken at the sixth edge waits in the queue until the first row after the reset is built.
    * - `cfg_rst_n`
      - 8 `cfg_clk` cycles
      - The `cfg_clk` registers return to their reset values (CORR_SHIFT to 8) and a pending AXI4-Lite transaction is dropped. The core runs on, and the row being built completes with the shift it started with.
-     - `axil_awready`, `axil_wready` and `axil_arready` rise 3 `cfg_clk` cycles after release, and an access offered in that cycle is accepted.
+     - `axil_awready`, `axil_wready` and `axil_arready` rise after the third `cfg_clk` edge that samples the pin high, so an access offered for the fourth edge is accepted.
 
 The readies and `lookup_res_valid` fall with the synchronized reset, a few cycles after the pin falls (Jarrah-CORR interface, Clocks and resets). A transfer that completes between the fall of the pin and the fall of its ready is lost with the rest of the domain's state, which is one reason why the sources restart at a row boundary.
 

@@ -19,12 +19,12 @@ Both resets are active low and asynchronous at the pins. Each is synchronized in
      - Ports held idle
    * - `core_rst_n`
      - 16 `core_clk` cycles, with both clocks running
-     - Both pyramid buffers become FREE, lookups in the request queue and in flight are dropped (no result appears for them), stream framing and the halt after a stream error are cleared, the event counters return to zero. The registers on `cfg_clk` keep their values.
-     - `left_feat_tready`, `right_feat_tready`, `lookup_req_ready` and `lookup_res_valid` are low from 3 to 5 `core_clk` cycles after `core_rst_n` falls until 5 cycles after it rises.
+     - Both pyramid buffers become FREE, lookups in the request queue and in flight are dropped (Where requests meet gives the last result that still appears), stream framing and the halt after a stream error are cleared, the event counters return to zero. The registers on `cfg_clk` keep their values.
+     - `left_feat_tready`, `right_feat_tready`, `lookup_req_ready` and `lookup_res_valid` fall after the third `core_clk` edge that samples `core_rst_n` low. The readies rise after the fifth edge that samples it high, so the sixth edge can take a transfer. `right_feat_tready` rises only after left pixel 63 of the first row has been accepted (Feature streams).
    * - `cfg_rst_n`
      - 8 `cfg_clk` cycles, with both clocks running
      - The registers on `cfg_clk` return to their reset values, and a pending AXI4-Lite transaction is dropped without a response. The row being built completes with the correlation shift it started with.
-     - `axil_awready`, `axil_wready`, `axil_arready`, `axil_bvalid` and `axil_rvalid` are low from 3 to 4 `cfg_clk` cycles after `cfg_rst_n` falls until 3 `cfg_clk` cycles after it rises.
+     - `axil_awready`, `axil_wready`, `axil_arready`, `axil_bvalid` and `axil_rvalid` fall after the third `cfg_clk` edge that samples `cfg_rst_n` low. The readies rise after the third edge that samples it high, so the fourth edge can take a transfer.
 
 The lengths cover the synchronizer (three cycles), the reset's register stages to the slices (two `core_clk` cycles), and two `cfg_clk` cycles of margin. Asserting both resets together, or one inside the other, is allowed. After `core_rst_n` both feature sources must restart at the first beat of a row, and the lookup source must be reset with it. A transfer offered in the first cycle after the readies rise is accepted normally.
 
@@ -157,9 +157,13 @@ Each stream is AXI4-Stream without `tkeep`. A row is 256 pixels of 128 channels,
 
 The two streams are independent. The block takes left pixels ahead of right pixels: right pixel r of a row is taken only after left pixel min(r + 63, 255) of the same row, and left pixel x of the next row only after right pixel x + 1 of the current row. A source must therefore never hold back one stream because the other is not ready, since that deadlocks at every row start. The left stream should be able to run at least 64 pixels ahead of the right stream.
 
-The right stream is taken at the build's own pace: a right pixel takes 8 n(r) + 2 cycles, with n(r) = min(8, ceil((256 - r) / 8)), so a full row takes 15,104 cycles when both sources keep up. A new row starts only when its pyramid buffer is FREE.
+The right stream is taken at the build's own pace. Right pixel r takes 8 n(r) + 2 cycles, with n(r) = min(8, ceil((256 - r) / 8)), so a full row takes 15,104 cycles when both sources offer a beat in every cycle and rows follow back to back. The port then accepts consecutive right beats n or n + 2 cycles apart, one gap in eight being the longer, where n is n(r) of the beat's own pixel or of the pixel before it. Where in the pixel the longer gap falls is free. The first row after an idle stream can take a few cycles more. A left source that offers pixel x only once right pixel x - 64 has been accepted, which is the 64-pixel lead counted across rows, gives 15,552 cycles a row. A new row starts only when its pyramid buffer is FREE.
 
-A misplaced `tlast` on either stream is a framing error. A `tlast` on a beat other than 2047 is an early `tlast`; beat 2047 without `tlast` is a missing `tlast`. The beat with the error is accepted. From the next cycle on, the block stops: both `tready` outputs stay low, a row whose right beats have not all been broadcast is abandoned and its buffer returns to FREE (a row whose right beats are all out still completes), and the matching bit of the ERROR register is set. Lookups into a READY buffer are still served. Only `core_rst_n` ends the halt, after which both sources start again at the first beat of a row. We stop both streams on any error, because a stream that realigned on its own would pair left and right rows of different indices for good.
+A misplaced `tlast` on either stream is a framing error. A `tlast` on a beat other than 2047 is an early `tlast`, and beat 2047 without `tlast` is a missing `tlast`. The beat with the error is accepted, and from the next cycle on the block stops. Both `tready` outputs stay low and the matching bit of the ERROR register is set.
+
+A row being built completes if its last right beat was accepted at least 15 cycles before the erroneous beat. A row whose last right beat is the erroneous beat (a missing `tlast` on the right), or has not been accepted, is abandoned and its buffer returns to FREE. For a last right beat accepted less than 15 cycles before the error either outcome is allowed, and STATUS shows which. The 15 cycles are the longest that a row's last beat can wait in the right port. In the row's tail it leaves one cycle after beat 2046, but a left-pixel write to the slices that starts while the broadcast waits for a right beat holds the next beat for 8 cycles, and a second write that starts 7 cycles later stretches the wait to 15.
+
+Lookups are still served in order during the halt, so a request into an abandoned buffer waits at the head of the queue until `core_rst_n` and holds back every request behind it. Only `core_rst_n` ends the halt, after which both sources start again at the first beat of a row. We stop both streams on any error, because a stream that realigned on its own would pair left and right rows of different indices for good.
 
 Lookups
 -------
@@ -215,7 +219,7 @@ For left pixel x and disparity d, the raw correlation is the sum over the 128 ch
 Pyramid buffers
 ---------------
 
-Rows are built alternately into buffer 0 and buffer 1: a row goes into buffer k mod 2, where k counts the rows started since `core_rst_n`. A row starts when its first right beat reaches the row sequencer, which holds the beat until the buffer is FREE. Each buffer is FREE, BUILDING, READY or DRAINING.
+Rows are built alternately into buffer 0 and buffer 1: a row goes into buffer k mod 2, where k counts the rows started since `core_rst_n`. A row starts when its first right beat is accepted, and `right_feat_tready` stays low for that beat until the row's buffer is FREE. Each buffer is FREE, BUILDING, READY or DRAINING.
 
 .. list-table:: Buffer states
    :header-rows: 1
@@ -245,7 +249,7 @@ Rows are built alternately into buffer 0 and buffer 1: a row goes into buffer k 
 Registers
 ---------
 
-The registers sit on `cfg_clk` and are reached over AXI4-Lite with 32-bit accesses. Writes take effect at the edge at which both the address and the data have been accepted, and each field is written only where its byte strobe is set. Reads return the value at the edge of the read address handshake. An address outside the map returns SLVERR, and reads 0. A write to a read-only register is ignored and answered with OKAY.
+The registers sit on `cfg_clk` and are reached over AXI4-Lite with 32-bit accesses. Writes take effect at the edge at which both the address and the data have been accepted, and each field is written only where its byte strobe is set. Reads return the value at the edge of the read address handshake. An address outside the map returns SLVERR, and reads 0. A write to a read-only register is ignored and answered with OKAY. Bits outside a register's fields read 0 and ignore writes.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -274,7 +278,7 @@ The registers sit on `cfg_clk` and are reached over AXI4-Lite with 32-bit access
      - STATUS
      - RO
      - 0
-     - [1:0] buffer 0 state, [3:2] buffer 1 state (0 FREE, 1 BUILDING, 2 READY, 3 DRAINING), [4] HALTED after a framing error, [5] next buffer to build
+     - [1:0] buffer 0 state, [3:2] buffer 1 state (0 FREE, 1 BUILDING, 2 READY, 3 DRAINING), [4] HALTED after a framing error, [5] next buffer to build (a row abandoned by a framing error does not count)
    * - 0x010
      - ERROR
      - RW1C
@@ -289,14 +293,14 @@ The registers sit on `cfg_clk` and are reached over AXI4-Lite with 32-bit access
      - LOOKUP_COUNT
      - RO
      - 0
-     - Results delivered
+     - Results delivered, each counted at the edge at which the consumer samples it
    * - 0x028
      - STALL_COUNT
      - RO
      - 0
      - Cycles in which the request at the head of the queue could not be dispatched
 
-STATUS and the three counters are kept on `core_clk` and read directly over the timed path, so a read returns the value of the `core_clk` cycle that ends at the read's handshake edge. STALL_COUNT counts each stall cycle one cycle after it, from a registered copy of the dispatch check, so a stall in the cycle before the handshake edge shows in the next read. The counters wrap at 2^32 and return to 0 on `core_rst_n` or COUNTER_CLEAR, not on `cfg_rst_n`. ERROR keeps its bits through `core_rst_n` and clears on `cfg_rst_n`.
+STATUS and the three counters are kept on `core_clk` and read directly over the timed path, so a read returns the value of the `core_clk` cycle that ends at the read's handshake edge. STALL_COUNT counts each stall cycle one cycle after it, from a registered copy of the dispatch check, so a stall in the cycle before the handshake edge shows in the next read. The counters wrap at 2^32 and return to 0 on `core_rst_n` or COUNTER_CLEAR, not on `cfg_rst_n`. A framing error whose beat is accepted at `core_clk` edge X sets its ERROR bit at the first `cfg_clk` edge after X. ERROR keeps its bits through `core_rst_n` and clears on `cfg_rst_n`.
 
 Where requests meet
 -------------------
@@ -323,7 +327,7 @@ Where requests meet
    * - Two requests for one slice within four cycles
      - The second waits at the head of the queue until four cycles after the first's dispatch
    * - `core_rst_n` while a lookup is in flight
-     - No result appears for it
+     - A result due before `lookup_res_valid` falls with the reset still appears, and no later one does
    * - AW before W, W before AW, or both together
      - The write completes when both have been accepted; the order is free
 
