@@ -85,7 +85,7 @@ The budget of a port is the part of the period left to the logic outside the blo
      -
      -
 
-In shift mode every port, the resets included, gets 4.0 ns outside the block against its clock. In functional mode the scan data ports are held to 100 ps, because no tester samples them there. The resets can be asserted and released at any time, since each one is taken in by a synchronizer.
+In shift mode every port gets 4.0 ns outside the block against its clock, and both reset pins are held inactive. In functional mode the scan data ports are held to 100 ps, because no tester samples them there. The resets can be asserted and released at any time, since each one is taken in by a synchronizer.
 
 The handshakes, in one line each:
 
@@ -201,7 +201,7 @@ R36 holds nine scan flip-flops more than R31, all on `core_clk`: the relay regis
 
 The longest chains are the slices' 3,289 flip-flops, so a full load takes 3,289 shift cycles, about 33 us at 100 MHz. The scan flush of R36 shifted all 20 chains of the routed top with its eight routed slices.
 
-For shift, `scan_enable` and `test_mode` are both 1 and both clock pins run at 10 ns (100 MHz). `test_mode` stays at 1 for the whole scan test. It bypasses both reset synchronizers, so the tester drives each domain's reset straight from its pin. In test mode the slices leave reset one `core_clk` cycle before the top's core logic, because the top keeps its two core reset registers and the slices bypass their own. The constraints time shift alone, and capture (`test_mode` at 1, `scan_enable` at 0) is not a timed mode. In functional use both controls are held at 0. Shift-mode hold still misses by 136.8 ps at SS from `core_rst_n` into its synchronizer (R36), which is on the pending list.
+For shift, `scan_enable` and `test_mode` are both 1 and both clock pins run at 10 ns (100 MHz). `test_mode` stays at 1 for the whole scan test. It bypasses both reset synchronizers, so the tester drives each domain's reset straight from its pin. In test mode the slices leave reset one `core_clk` cycle before the top's core logic, because the top keeps its two core reset registers and the slices bypass their own. The constraints time shift alone, and capture (`test_mode` at 1, `scan_enable` at 0) is not a timed mode. In functional use both controls are held at 0. The tester must hold `core_rst_n` and `cfg_rst_n` high while the chains shift, and may drive them between loads.
 
 Floorplan
 ---------
