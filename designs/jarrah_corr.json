@@ -74,7 +74,8 @@
       "+test=reset_alone +seed=7",
       "+test=reset_both +seed=8",
       "+test=vectors",
-      "+test=test_mode +seed=9"
+      "+test=test_mode +seed=9",
+      "+test=framing_tail +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

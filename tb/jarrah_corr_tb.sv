@@ -997,6 +997,7 @@ module jarrah_corr_tb;
   int rows_since_reset [$];
   int rows_finished;
   int first_handshake_after_reset [2];
+  longint beat_taken_edge [2][ROW_BEATS];
 
   initial begin
     for (int side = 0; side < 2; side++) begin
@@ -1027,6 +1028,7 @@ module jarrah_corr_tb;
     if (first_handshake_after_reset[side] < 0) begin
       first_handshake_after_reset[side] = int'(core_edge - core_rise_edge);
     end
+    beat_taken_edge[side][beat] = core_edge;
 
     // left lead and next-row rules, against the other stream before this edge
     if (side == RIGHT) begin
@@ -1756,8 +1758,8 @@ module jarrah_corr_tb;
   // Each test runs in a process of its own, which keeps the simulator's generated code small
   int test_selected;
   bit test_finished;
-  string test_names [10] = '{"workload", "stalls", "contention", "saturation", "errors", "registers",
-                             "reset_alone", "reset_both", "vectors", "test_mode"};
+  string test_names [11] = '{"workload", "stalls", "contention", "saturation", "errors", "registers",
+                             "reset_alone", "reset_both", "vectors", "test_mode", "framing_tail"};
 
   initial begin
     test_selected = -1;
@@ -1774,6 +1776,7 @@ module jarrah_corr_tb;
   initial begin wait (test_selected == 7); test_reset_both(); test_finished = 1; end
   initial begin wait (test_selected == 8); test_vectors(); test_finished = 1; end
   initial begin wait (test_selected == 9); test_test_mode(); test_finished = 1; end
+  initial begin wait (test_selected == 10); test_framing_tail(); test_finished = 1; end
 
   // ---------------------------------------------------------------------------
   // Start

@@ -980,3 +980,266 @@
     expect_counters();
     expect_status(FREE, FREE, 0, ANY);
   endtask
+
+
+  // ---------------------------------------------------------------------------
+  // Framing errors next to a row's last right beat
+
+  longint trace_edges [$];
+  logic [31:0] trace_values [$];
+  bit trace_running;
+
+  initial begin
+    trace_running = 0;
+  end
+
+  // Back-to-back STATUS reads are taken every 8 core cycles, so one read gives their phase.
+  // The error goes at least lead cycles on, where a later read is taken two cycles after it.
+  task automatic place_error(int lead, output longint error_edge);
+    logic [31:0] data;
+    longint phase;
+    axi_read_at(ADDR_STATUS, data, phase);
+    error_edge = phase + 8 * ((core_edge + lead + 2 - phase + 7) / 8) - 2;
+  endtask
+
+  // STATUS reads in a process of their own, until a handshake edge reaches the limit
+  task automatic start_trace(longint until_edge);
+    trace_edges.delete();
+    trace_values.delete();
+    trace_running = 1;
+    fork
+      begin
+        logic [31:0] data;
+        longint accept_edge;
+        do begin
+          axi_read_at(ADDR_STATUS, data, accept_edge);
+          trace_edges.push_back(accept_edge);
+          trace_values.push_back(data);
+        end while (accept_edge < until_edge);
+        trace_running = 0;
+      end
+    join_none
+  endtask
+
+  function automatic string status_text(logic [31:0] value);
+    string names [4] = '{"FREE", "BUILDING", "READY", "DRAINING"};
+    return $sformatf("buffer 0 %s, buffer 1 %s, halted %0b", names[value[1:0]], names[value[3:2]], value[4]);
+  endfunction
+
+  // Buffer 0 holds the row whose right beats were all taken at last_edge, so it is never FREE
+  // and stays READY once READY. Buffer 1 is BUILDING from building_from (when given) up to the
+  // error, and FREE from two cycles after it.
+  task automatic check_halt_trace(string error_name, longint error_edge, longint last_edge, longint building_from);
+    longint ready_edge;
+    bit aligned;
+    bit reported;
+    wait (!trace_running);
+    ready_edge = -1;
+    aligned = 0;
+    reported = 0;
+    foreach (trace_edges[i]) begin
+      logic [1:0] first;
+      logic [1:0] second;
+      bit wrong;
+      first = trace_values[i][1:0];
+      second = trace_values[i][3:2];
+      wrong = !(first == 2'(BUILDING) || first == 2'(READY)) || (ready_edge >= 0 && first != 2'(READY));
+      if (trace_edges[i] <= error_edge) begin
+        wrong |= trace_values[i][4] || (building_from >= 0 && trace_edges[i] >= building_from && second != 2'(BUILDING));
+      end else if (trace_edges[i] >= error_edge + 2) begin
+        wrong |= !trace_values[i][4] || second != 2'(FREE);
+      end
+      aligned |= trace_edges[i] == error_edge + 2;
+      if (first == 2'(READY) && ready_edge < 0) begin
+        ready_edge = trace_edges[i];
+      end
+      if (wrong && !reported) begin
+        fail($sformatf("STATUS at edge %0d reads %s: %0d cycles after the %s and %0d after row 0's right beat 2047",
+                       trace_edges[i], status_text(trace_values[i]), trace_edges[i] - error_edge, error_name,
+                       trace_edges[i] - last_edge));
+        reported = 1;
+      end
+    end
+    if (!aligned) begin
+      fail($sformatf("no STATUS read taken at edge %0d, two cycles after the %s", error_edge + 2, error_name));
+    end
+    if (ready_edge < 0 && !reported) begin
+      fail($sformatf("buffer 0 not READY by edge %0d, with row 0's right beat 2047 taken at %0d", trace_edges[$], last_edge));
+    end else if (ready_edge >= 0 && trace_values[0][1:0] == 2'(BUILDING)) begin
+      note($sformatf("%s %0d cycles after right beat 2047: buffer 0 READY by edge %0d, %0d cycles after that beat",
+                     error_name, error_edge - last_edge, ready_edge, ready_edge - last_edge));
+    end
+  endtask
+
+  // row 0 counted and served, row 1 never
+  task automatic check_halt_registers(logic [3:0] error_bits);
+    int waiting;
+    expect_error_bits(error_bits);
+    expect_register(ADDR_ROW_COUNT, 1);
+    random_lookups(0, 40, 0);
+    wait_results(1000);
+    waiting = request_total;
+    push_request(make_request($urandom_range(255), $urandom_range(1023), 1, 0, 99));
+    wait_core(100);
+    if (request_head > waiting) begin
+      fail("lookup into the abandoned row's buffer returned a result during the halt");
+    end
+    expect_counters();
+  endtask
+
+  task automatic restart_after_error();
+    core_reset(16);
+    wait_core_ports_back();
+    clear_errors();
+    for (int side = 0; side < 2; side++) begin
+      feed_gap[side] = 0;
+      feed_stop_beat[side] = -1;
+      feed_release_edge[side] = -1;
+    end
+  endtask
+
+  // Right beat 2047 of row 0 is held back for 200 cycles while the left source waits inside
+  // row 1 on a beat with tlast, which then follows beat 2047 by offset cycles.
+  task automatic finished_row_trial(int offset, bit right_next);
+    int rows [2];
+    int held;
+    longint error_edge;
+    longint last_edge;
+
+    rows[0] = make_row(ROW_RANDOM);
+    rows[1] = make_row(ROW_RANDOM);
+    held = 8 * (100 + $urandom_range(80)) + $urandom_range(7);
+    row_tlast[rows[1]][LEFT] = held;
+
+    // row 0, and row 1 up to the held beat
+    feed_stop_beat[RIGHT] = ROW_BEATS - 1;
+    send_row(rows[0]);
+    if (right_next) begin
+      feed_queue[RIGHT].push_back(rows[1]);
+    end
+    wait (stream_rows[LEFT] == 1);
+    feed_stop_beat[LEFT] = held;
+    feed_queue[LEFT].push_back(rows[1]);
+    wait (stream_rows[RIGHT] == 0 && stream_beat[RIGHT] == ROW_BEATS - 1);
+    wait_core(200);
+    if (stream_rows[LEFT] != 1 || stream_beat[LEFT] != held) begin
+      fail($sformatf("left source at row %0d beat %0d before right beat 2047, expected row 1 beat %0d",
+                     stream_rows[LEFT], stream_beat[LEFT], held));
+    end
+
+    // beat 2047, then the early tlast
+    place_error(6 + offset, error_edge);
+    last_edge = error_edge - offset;
+    feed_release_edge[RIGHT] = last_edge - 1;
+    feed_release_edge[LEFT] = error_edge - 1;
+    start_trace(last_edge + 200);
+    check_halt_trace("left early tlast", error_edge, last_edge, -1);
+    if (row_end_edge[rows[0]] != last_edge || halt_edge != error_edge) begin
+      fail($sformatf("right beat 2047 taken at edge %0d and the left tlast at %0d, offered for %0d and %0d",
+                     row_end_edge[rows[0]], halt_edge, last_edge, error_edge));
+    end
+    check_halt_registers(4'b0001);
+  endtask
+
+  // Row 1's first right beat is taken while row 0's beat 2047 still waits to be broadcast, and
+  // row 1 then carries a misplaced right tlast. We hold that broadcast back by finishing a left
+  // pixel of row 1 in the pause before beat 2047, since a burst issued while the broadcast is
+  // idle holds the next right beat for the burst's 8 cycles. The early tlast (row 1 beat 1)
+  // comes offset cycles after beat 2047, before row 0 is READY.
+  task automatic overlapped_row_trial(bit missing, int offset, int left_gap);
+    int rows [3];
+    int held;
+    int error_beat;
+    longint left_edge;
+    longint last_edge;
+    longint error_edge;
+
+    for (int k = 0; k < 3; k++) begin
+      rows[k] = make_row(ROW_RANDOM);
+    end
+    held = 8 * (100 + $urandom_range(80)) + 7;
+    error_beat = missing ? ROW_BEATS - 1 : 1;
+    row_tlast[rows[1]][RIGHT] = missing ? NO_TLAST : error_beat;
+
+    // rows 0 to 2 queued, the right source offering with probability 0.7
+    feed_gap[LEFT] = left_gap;
+    feed_gap[RIGHT] = 30;
+    feed_stop_beat[RIGHT] = ROW_BEATS - 1;
+    foreach (rows[k]) begin
+      feed_queue[RIGHT].push_back(rows[k]);
+    end
+    feed_queue[LEFT].push_back(rows[0]);
+    wait (stream_rows[LEFT] == 1);
+    feed_stop_beat[LEFT] = held;
+    feed_queue[LEFT].push_back(rows[1]);
+    feed_queue[LEFT].push_back(rows[2]);
+    wait (stream_rows[RIGHT] == 0 && stream_beat[RIGHT] == ROW_BEATS - 1);
+    wait_core(40);
+    if (stream_rows[LEFT] != 1 || stream_beat[LEFT] != held) begin
+      fail($sformatf("left source at row %0d beat %0d before right beat 2047, expected row 1 beat %0d",
+                     stream_rows[LEFT], stream_beat[LEFT], held));
+    end
+
+    // left pixel end, right beat 2047 four cycles later, then row 1's first right beat
+    feed_gap[LEFT] = 0;
+    feed_gap[RIGHT] = 0;
+    if (missing) begin
+      left_edge = core_edge + 6;
+    end else begin
+      place_error(10 + offset, error_edge);
+      left_edge = error_edge - offset - 4;
+      start_trace(error_edge + 200);
+    end
+    last_edge = left_edge + 4;
+    feed_release_edge[LEFT] = left_edge - 1;
+    feed_release_edge[RIGHT] = last_edge - 1;
+    wait (core_edge >= last_edge);
+    feed_stop_beat[RIGHT] = error_beat;
+    if (!missing) begin
+      feed_release_edge[RIGHT] = error_edge - 1;
+    end
+    wait (core_edge >= last_edge + 2);
+    if (beat_taken_edge[LEFT][held] != left_edge || row_end_edge[rows[0]] != last_edge
+        || row_start_edge[rows[1]] != last_edge + 1) begin
+      fail($sformatf("left beat %0d, right beat 2047 and row 1's right beat 0 taken at edges %0d %0d %0d, offered for %0d %0d %0d",
+                     held, beat_taken_edge[LEFT][held], row_end_edge[rows[0]], row_start_edge[rows[1]],
+                     left_edge, last_edge, last_edge + 1));
+    end
+
+    // rest of row 1 up to the missing tlast
+    if (missing) begin
+      feed_gap[LEFT] = left_gap;
+      feed_gap[RIGHT] = 30;
+      wait (stream_rows[RIGHT] == 1 && stream_beat[RIGHT] == error_beat);
+      wait_core(100);
+      feed_gap[RIGHT] = 0;
+      place_error(6, error_edge);
+      feed_release_edge[RIGHT] = error_edge - 1;
+      start_trace(error_edge + 40);
+    end
+
+    check_halt_trace(missing ? "right missing tlast" : "right early tlast", error_edge, last_edge, last_edge + 2);
+    if (halt_edge != error_edge) begin
+      fail($sformatf("right beat %0d of row 1 taken at edge %0d, offered for %0d", error_beat, halt_edge, error_edge));
+    end
+    check_halt_registers(missing ? 4'b1000 : 4'b0100);
+  endtask
+
+  task automatic test_framing_tail();
+    watchdog_edges = 100000;
+    write_shift(6);
+
+    // left early tlast 1 to 19 cycles after right beat 2047
+    finished_row_trial(1, 1);
+    restart_after_error();
+    finished_row_trial(19, 0);
+    restart_after_error();
+
+    // right early and missing tlast in a row started behind that beat
+    overlapped_row_trial(0, 12 + $urandom_range(7), 0);
+    restart_after_error();
+    overlapped_row_trial(1, 0, 30);
+    restart_after_error();
+    expect_status(FREE, FREE, 0, ANY);
+    expect_counters();
+  endtask
