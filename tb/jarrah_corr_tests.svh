@@ -981,8 +981,6 @@
     expect_status(FREE, FREE, 0, ANY);
   endtask
 
-
-  // ---------------------------------------------------------------------------
   // Framing errors next to a row's last right beat
 
   longint trace_edges [$];
