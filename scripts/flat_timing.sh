@@ -134,6 +134,11 @@ for mode in "${modes[@]}"; do
   done
 done
 echo >> "$summary"
+for corner in "${corners[@]}"; do
+  crossing=$(grep -m 1 "^Between the clocks" "$out/func_$corner/report.txt" 2> /dev/null)
+  echo "func $corner: ${crossing:-no figures between the clocks}" >> "$summary"
+done
+echo >> "$summary"
 echo "Wall time $((SECONDS - start)) s with $jobs sessions at a time" >> "$summary"
 
 if ((failed)); then

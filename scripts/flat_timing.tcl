@@ -237,6 +237,22 @@ foreach {side check} {max setup min hold} {
   progress "timed $check"
 }
 
+# Worst slack between the two clocks, which bounds how far apart their pins
+# may be clocked (integration notes, Clocks)
+set crossings {}
+foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
+  foreach {side check} {max setup min hold} {
+    if {[catch {
+      set ends [sta::find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side]
+      set slack [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+    } message]} {
+      set slack "not timed ($message)"
+    }
+    lappend crossings "$check $from to $to $slack"
+  }
+}
+progress "timed the paths between the clocks"
+
 # Reference pins that the port delays count from
 set references {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
@@ -258,6 +274,8 @@ puts $channel [format "%-6s %12s %16s %10s" check "worst (ps)" "TNS (ps)" violat
 foreach {check worst total count} $figures {
   puts $channel [format "%-6s %12s %16s %10d" $check $worst $total $count]
 }
+puts $channel ""
+puts $channel "Between the clocks (worst slack, ps): [join $crossings {, }]"
 puts $channel ""
 puts $channel "The five worst paths of each check are in setup.rpt and hold.rpt."
 close $channel

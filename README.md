@@ -72,7 +72,7 @@ The full sign-off is
 
     make signoff
 
-which builds both levels to GDS, runs `signoff run` on each, and runs the project's own checks on the final databases: the floorplan check, the four-state reset, the scan flush of every chain, the SLVT share, the clock-tree figures and flat timing over the top and all eight slices. One `make -j 3` builds the two levels side by side, so the top's flow starts from the slice's global route and runs beside the slice's detailed route, and the slice's sign-off runs beside the top's detailed route. The top's router waits for the slice's, so the two never share the cores. The project's checks then run beside the top's sign-off. Each stage's log line gives its wall time. It takes several hours, most of it in detailed routing, and has not yet run in one piece in this form.
+which builds both levels to GDS, runs `signoff run` on each, and runs the project's own checks on the final databases: the floorplan check, the four-state reset, the scan flush of every chain, the SLVT share, the clock-tree figures and flat timing over the top and all eight slices. One `make -j 3` builds the two levels side by side, so the top's flow starts from the slice's global route and its detailed route runs beside the slice's, and the slice's sign-off runs beside the top's last stages once the slice's GDS is written. The top's sign-off waits for the slice's, whose verdict its levels check reads, and the project's checks run beside it. Each stage's log line gives its wall time. It takes several hours, most of it in detailed routing.
 
 Other targets:
 
