@@ -86,7 +86,7 @@ module feat_ingress (
   logic        right_early;
   logic        right_missing;
   logic        right_full_next;
-  logic [144:0] right_head;
+  logic [140:0] right_head;
 
   assign right_feat_tready = right_ready_q & !halted & port_enable;
   assign right_accept = right_feat_tvalid & right_feat_tready;
@@ -96,34 +96,34 @@ module feat_ingress (
   assign right_count_step = right_count + 11'd1;
   assign right_count_next = right_accept ? right_count_step : right_count;
 
-  // Every right beat carries its own row's buffer and correlation shift, as they
-  // stood when the row's first beat was accepted: the row sequencer moves on to the
-  // next buffer at that beat, and CORR_SHIFT may be written during the row.
+  // Each right beat carries its own row's buffer, as it stood when the row's first
+  // beat was accepted, since the row sequencer moves on to the next buffer at that
+  // beat. The row's last beat can still wait in the FIFO when the next row starts.
   logic        row_buffer_q;
-  logic [3:0]  row_shift_q;
   logic        beat_buffer;
-  logic [3:0]  beat_shift;
 
   assign beat_buffer = row_start ? row_buffer : row_buffer_q;
-  assign beat_shift = row_start ? corr_shift : row_shift_q;
 
+  // The correlation shift is taken once, at the row's first beat. The next row
+  // starts 2,047 beats later, long after that beat has left the FIFO, so one
+  // register holds it for the row.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_buffer_q <= 1'b0;
-      row_shift_q <= '0;
+      right_shift <= '0;
     end else if (row_start) begin
       row_buffer_q <= row_buffer;
-      row_shift_q <= corr_shift;
+      right_shift <= corr_shift;
     end
   end
 
   two_entry_fifo #(
-    .WIDTH (145)
+    .WIDTH (141)
   ) u_right_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (right_accept),
-    .push_data  ({beat_shift, beat_buffer, row_start, right_count, right_feat_tdata}),
+    .push_data  ({beat_buffer, row_start, right_count, right_feat_tdata}),
     .pop        (right_pop),
     .head_valid (right_valid),
     .head_data  (right_head),
@@ -134,7 +134,6 @@ module feat_ingress (
   assign right_index = right_head[138:128];
   assign right_start = right_head[139];
   assign right_buffer = right_head[140];
-  assign right_shift = right_head[144:141];
 
   // Port order. Right pixel r is taken after left pixel min(r + 63, 255) of its row,
   // and left pixel x of the next row after right pixel x + 1 of this row. Both readies
