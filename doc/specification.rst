@@ -307,8 +307,8 @@ Changes after the freeze:
      - Review of the central-channel floorplan (design review, FR-1): with column pairs, every result bit also runs 52 um along the channel between its column's two slices. On the global routes the chains did worse than the column pairs (236 gcells over capacity against 8, and 1.33 against 1.18 million um of wire, runs R43 and R42).
 
    * - `feat_ingress`
-     - Each right beat carries its own row's pyramid buffer and correlation shift into the right FIFO, latched when the row's first right beat is accepted, in place of the row sequencer's next buffer and the CORR_SHIFT value at each beat.
+     - Each right beat carries its own row's pyramid buffer into the right FIFO, latched when the row's first right beat is accepted, in place of the row sequencer's next buffer. The correlation shift is no longer pushed with every beat. One register takes CORR_SHIFT when a row's first right beat is accepted and gives it to the trunks with that beat.
      - The top-level testbench's framing-tail run (`+test=framing_tail`) fails on the earlier ingress with 13 errors. The row sequencer marks a row streamed at its last right beat by that beat's buffer, which was already the next row's, so a framing error between a row's last right beat and its READY edge abandoned the finished row, and a row whose first right beat was accepted before the previous row's last beat was broadcast stayed BUILDING after a framing error of its own.
 
-The top synthesized to 21,636 cells after the first change (16.5% SLVT), 732 more than at the freeze. After the second it synthesizes to 21,444 cells (16.5% SLVT), although no synthesized logic changed. We have not traced the 192 cells. With the relay register and the registered stall (R35) it synthesized to 21,445 cells with 7,336 flip-flops (16.6% SLVT), and with the ingress's latched buffer and shift it synthesizes to 21,388 cells with 7,341 flip-flops (16.5% SLVT).
+The top synthesized to 21,636 cells after the first change (16.5% SLVT), 732 more than at the freeze. After the second it synthesizes to 21,444 cells (16.5% SLVT), although no synthesized logic changed. We have not traced the 192 cells. With the relay register and the registered stall (R35) it synthesized to 21,445 cells with 7,336 flip-flops (16.6% SLVT), and with the ingress's latched buffer and shift it synthesizes to 21,584 cells with 7,333 flip-flops (16.3% SLVT).
 
