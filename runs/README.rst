@@ -732,3 +732,36 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - 0 (sign-off's check: 0)
      - 184,578 um2, 76%
      - `r29_top_lateness.rst`
+   * - R63 function
+     - 6267cd3
+     - jarrah_corr
+     - bench (11 runs), coverage and mutants on the RTL with the ingress repair: 26 of 30 and 18 of 20 caught; the first ingress change (620631d) caught 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r30_top_ingress.rst`
+   * - R63
+     - 6267cd3
+     - corr_slice
+     - rebuilt from synthesis in an empty build folder, detailed route (eight passes, clean, 2 h 0 min at 8 threads), ECO, GDS, sign-off: SIGNOFF PASS, 29 passed, R54's figures
+     - +8.3 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 (sign-off's DRC: 3 of 3)
+     - 12,961 um2, 58%
+     - `r30_top_ingress.rst`
+   * - R63
+     - 6267cd3
+     - jarrah_corr
+     - synthesis (21,584 cells), placement, clock tree, global route with 80 ps more hold margin at the request inputs and pads from R62's lateness; detailed route stopped with an error in its fifth pass (18,191, 3,294, 2,494 and 100 markers); no sign-off
+     - +37.1 (global routes)
+     - 0
+     - -37.1 (global routes, after the pads)
+     - 0
+     - 100 after four passes
+     - 184,542 um2, 76%
+     - `r30_top_ingress.rst`
