@@ -72,7 +72,7 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the bench, coverage and mutants of both levels through `signoff`, the reference model's tests, the four-state reset simulation, the flow of `corr_slice` through placement with the floorplan check, the synthesis of the top, and `signoff run --early` on both levels. It takes about 20 minutes on 15 cores.
+It runs the bench, coverage and mutants of both levels through `signoff`, the reference model's tests, the four-state reset simulation, the flow of `corr_slice` through placement with the floorplan check, the synthesis of the top, and `signoff run --early` on both levels. It took 20 minutes on 15 cores before the slice's mutants and the bench's eleventh run joined it, and 83 minutes for R63's commit on a machine busy with two detailed routes.
 
 The full sign-off is
 
@@ -125,5 +125,5 @@ The integration notes (doc/integration.rst) give what the chip around Jarrah-COR
 - The clock trees miss the project's limits (signoff/pending): slice insertion 332 ps against 300 and clock slew 100.5 ps on 8 pins against 60; the top's insertion, skew and clock slew (R62). The clock-tree script now keeps the result output registers in the balanced set, as the specification does, and has not run on a routed top since.
 - The DRC deck, the IR drop, flat timing, gate simulation and the scan flush have not judged a central-channel top.
 - One unbroken `make signoff` from a clean checkout has not been made. R63 built both levels in one build folder with two make calls and ran the sign-off runs by hand, as runs/r30_top_ingress.rst says.
-- A hold ECO on the routed database, which inserts delay cells and re-routes their nets, is written but not in the flow: on R60's routed top the router took every net's guides as work and counted 387,414 markers a tenth into its first pass, so it was stopped.
+- No hold repair runs on the routed top. A hold ECO that inserts delay cells on the routed database and re-routes their nets was tried on R60's routed top and is not kept: its router took every net's guides as work and counted 387,414 markers a tenth into its first pass, so it was stopped.
 - Six mutants survive the top's bench and six the slice's. None can be reached from the ports within the bench's limits (runs/r16_top_mutants.rst and the records of R38 and R44).
