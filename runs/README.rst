@@ -757,7 +757,7 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
    * - R63
      - 6267cd3
      - jarrah_corr
-     - synthesis (21,584 cells), placement, clock tree, global route with 80 ps more hold margin at the request inputs and pads from R62's lateness; detailed route stopped with an error in its fifth pass (18,191, 3,294, 2,494 and 100 markers); no sign-off
+     - synthesis (21,584 cells), placement, clock tree, global route with 80 ps more hold margin at the request inputs and pads from R62's lateness; detailed route stops in its fifth pass with the router's exception vector<bool>::_M_fill_insert, twice (18,191, 3,294, 2,494 and 100 markers); no sign-off
      - +37.1 (global routes)
      - 0
      - -37.1 (global routes, after the pads)

@@ -1,7 +1,7 @@
 R63: the ingress repair, hold margin at the request inputs, and a clean build of both levels
 =============================================================================================
 
-R63 is the first build of both levels from synthesis in an empty build folder on a new machine, with the ingress repair in the RTL and the top's flow changed for R62's misses. The slice's rebuild passes its own sign-off run. The top's layout reached the detailed route, which stopped with an error in its fifth pass, so no routed top of the current RTL came out of it, and the top's sign-off runs were not made.
+R63 is the first build of both levels from synthesis in an empty build folder on a new machine, with the ingress repair in the RTL and the top's flow changed for R62's misses. The slice's rebuild passes its own sign-off run. The top's layout reached the detailed route, which stops in its fifth pass with the router's own exception, twice, so no routed top of the current RTL came out of it, and the top's sign-off runs were not made.
 
 The ingress repair
 ------------------
@@ -36,7 +36,16 @@ How the build ran
 - The slice: synthesis at 16:18, its global route again from 16:29 after the global route script changed, so that every checksum in the folder is the make's own, detailed route from 16:33 to 18:33 (eight passes at 8 threads: 12,343, 2,432, 2,062, 127, 3, 1, 1 and 0 markers, as in R54), ECO, final stage, views and GDS by 18:45. Its sign-off run at six jobs took 26 minutes and ends `SIGNOFF PASS corr_slice: 29 passed`, with R54's figures to the last digit (runs/logs/r63_slice_signoff.txt). The project's checks on the routed slice: floorplan 12 of 12, four-state reset, scan flush of both chains and SLVT share (4.9%) pass, and the clock-tree script fails as on R54 (insertion 332 ps, clock slew 100.5 ps).
 - The top's function run (lock, design, bench, coverage and mutants) ran at commit 6267cd3 on its own (runs/logs/r63_top_function.txt), and a local run of the landing check on a clean clone with an empty HOME passed 9 of 9 on that commit.
 - A first build of the top, on the first ingress change, was meant to be stopped during its clock tree stage at 16:58. The stop did not take: its make ran on through the clock tree and the global route and started its detailed route at 17:34, and when that make was stopped at 18:04 its router ran on as an orphan on 11 threads until 19:22, beside everything below, and wrote its reports, its log and its database into the build folder.
-- The top from commit 6267cd3 started at 18:04: synthesis 21,584 cells, placement -10.3 ps, clock tree (registers 591 to 656 ps at SS), global route from 18:51 to 19:16. Its detailed route started at 19:16 on 14 threads and shared its log file with the orphan's. It passed 18,191, 3,294, 2,494 and 100 markers, and at 20:30 the router exited with an error in the fifth pass. The make then deleted the database, and the log, written over by both routers, holds no error line. The same route was started again at 20:30 from the same global route.
+- The top from commit 6267cd3 started at 18:04: synthesis 21,584 cells, placement -10.3 ps, clock tree (registers 591 to 656 ps at SS), global route from 18:51 to 19:16. Its detailed route started at 19:16 on 14 threads and shared its log file with the orphan's. It passed 18,191, 3,294, 2,494 and 100 markers, and at 20:30 the router exited in the fifth pass. The make then deleted the database, and the log, written over by both routers, held no error line. The same route, started again at 20:30 from the same global route, repeated the first pass's 18,191 markers and the next three passes' counts exactly, and stopped at 90% of the fifth pass with the router's own exception, so the fault is the router's and repeats:
+
+  ::
+
+    [INFO DRT-0199]   Number of violations = 100.
+        Completing 90% with 36 violations.
+    Error: detail_route.tcl, 77 vector<bool>::_M_fill_insert
+    make: *** [Makefile:388: build/jarrah_corr/5_2_route.odb] Error 1
+
+  Line 77 is the `detailed_route` command. A route that ends after its fourth pass (TOP_ROUTE_PASSES 3) would leave the 100 markers of that pass to the routing check.
 
 Global route of the top
 -----------------------
@@ -62,10 +71,10 @@ top cells at synthesis      21,445                21,584
 global route overflow       0                     0
 setup on the global routes  (not recorded)        +37.1 ps
 first detailed pass         16,209 markers        18,191 markers
-detailed route              clean, 8 passes       error in pass 5
+detailed route              clean, 8 passes       exception in pass 5
 ==========================  ====================  ====================
 
 What was not run
 ----------------
 
-The top's ECO, final stage and GDS, both sign-off runs of the top (every layout check and the DRC deck), the project's checks on the routed top and flat timing were prepared but not run, because no routed top came out before the session's end. Nothing of the orphaned route is used, since it was on the abandoned first ingress change. The integration notes' bound on the offset of the `core_clk` and `cfg_clk` pins needs the timing of a routed top, and flat timing now reports the worst slack between the two clocks for it.
+The top's ECO, final stage and GDS, both sign-off runs of the top (every layout check and the DRC deck), the project's checks on the routed top and flat timing were prepared but not run, because no routed top came out. Nothing of the orphaned route is used, since it was on the abandoned first ingress change. The integration notes' bound on the offset of the `core_clk` and `cfg_clk` pins needs the timing of a routed top, and flat timing now reports the worst slack between the two clocks for it.

@@ -12,7 +12,7 @@ Run R63 (commit 6267cd3, runs/r30_top_ingress.rst) built both levels from synthe
 
 - The slice's rebuild passes its own sign-off run, `SIGNOFF PASS corr_slice: 29 passed`, with R54's layout and figures to the last digit (runs/logs/r63_slice_signoff.txt).
 - The top's bench, coverage and mutants pass on the repaired RTL (runs/logs/r63_top_function.txt), and CI passed 9 of 9 on the same commit.
-- The top's layout of the repaired RTL reached the detailed route. Its global route has no gcell over capacity and meets setup by 37.1 ps on its own routes, and its detailed route stopped with an error in its fifth pass, after 18,191, 3,294, 2,494 and 100 markers. The router's log is lost, so the cause is not known, and a second route from the same global route had not finished when this was written.
+- The top's layout of the repaired RTL reached the detailed route. Its global route has no gcell over capacity and meets setup by 37.1 ps on its own routes, and its detailed route stops in its fifth pass, after 18,191, 3,294, 2,494 and 100 markers, with the router's own exception (`vector<bool>::_M_fill_insert`). A second route from the same global route repeated every count and the exception.
 
 So no routed top of the current RTL exists yet. The last routed top is R62 (commit d26e629, the RTL before the ingress repair), and the top's layout figures below are R62's partial sign-off run (runs/logs/r62_top_signoff.txt). They describe that layout, not one of the current RTL.
 
@@ -36,7 +36,7 @@ Rows marked R63 are from commit 6267cd3. The top's layout rows are R62's, on the
 | Slice detailed route | no violations | 0 markers after eight passes, 2 h 0 min at 8 threads (R63) | met |
 | Top setup and hold | met | R62, routed and extracted: setup -37.0 ps at SS on 1 endpoint (scan_in[12] into u_slice_6), hold -56.6 ps at SS and -54.5 ps at FF in func at the request inputs, -82.3 ps at SS in shift from cfg_rst_n; output setup and hold met. R63's flow changes for each of these (runs/r30_top_ingress.rst) have not reached a routed top | open |
 | Top global route | no overflow (DR-10) | 0 gcells over capacity, 1.093 million um of wire (R63); 0 in R60 and R61 | met |
-| Top detailed route, routing check, LVS | no violations | R62: 0 markers after eight passes, and sign-off's routing check and LVS pass; R63's route stopped with an error in its fifth pass | met on R62; open for the current RTL |
+| Top detailed route, routing check, LVS | no violations | R62: 0 markers after eight passes, and sign-off's routing check and LVS pass; R63's route stops in its fifth pass with the router's exception | met on R62; open for the current RTL |
 | Top DRC deck | no class of error beyond a stock block's | not run on a central-channel GDS; R36's old floorplan had 320 markers in 16 rules that stock blocks do not break | not measured on the delivered layout |
 | Top IR drop | at most 2.0% (the top's share of 3%) | not measured on a central-channel layout, whose grid also has two-cut stacks from the rails to M7 since R61; R46 read 1.70% on VDD and 1.73% on VSS on R36's old floorplan | not measured on the delivered layout |
 | Top electrical | slew, capacitance and fanout limits | R62: 232 pins over the slew limit at SS, the result path's 200 um crossings of the south row; capacitance met | open |
@@ -119,7 +119,7 @@ The integration notes (doc/integration.rst) give what the chip around Jarrah-COR
 
 ## Open items
 
-- A routed and signed-off top of the current RTL. R63's detailed route stopped with an error in its fifth pass (runs/r30_top_ingress.rst). A make of the top that was stopped at 18:04 had left its own detailed route running, on the abandoned first ingress change, and that route wrote into the same log and database until 19:22, so the failing route's own log was lost. Whether the error repeats is not known.
+- A routed and signed-off top of the current RTL. R63's detailed route stops in its fifth pass with the router's exception `vector<bool>::_M_fill_insert`, in both of its runs from the same global route (runs/r30_top_ingress.rst). Ending the route after its fourth pass, or a changed global route, is the next thing to try.
 - R63's flow changes for R62's misses have reached only the global route: 80 ps more hold margin at the request inputs' registers (TOP_HOLD_PORTS), the reset pins held inactive in shift mode, one cycle from `scan_in` to the slices' `scan_in` pins in the flow, and clock pads from R62's lateness. Their effect on a routed top is not measured.
 - The result path's 200 um crossings of the south row miss the slew limit (R62: 232 pins), since no repeater can stand over a slice.
 - The clock trees miss the project's limits (signoff/pending): slice insertion 332 ps against 300 and clock slew 100.5 ps on 8 pins against 60; the top's insertion, skew and clock slew (R62). The clock-tree script now keeps the result output registers in the balanced set, as the specification does, and has not run on a routed top since.
