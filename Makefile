@@ -269,12 +269,10 @@ TOP_HOLD_SETUP_MARGIN := 100
 # the fourth left 100. R63's fifth pass, the router's clean-up pass over the
 # markers' guides, stopped with the router's exception
 # vector<bool>::_M_fill_insert in two runs from one global route, so the route
-# ends after the fourth, and a second session of the router repairs what is
-# left (TOP_REPAIR_PASSES, flow/route_repair.tcl).
+# ends after the fourth. A second router session on the routed top stopped
+# with DRT-1231 (a scan flop's SE pin without an access point), so the
+# markers that the fourth pass leaves go to the routing check.
 TOP_ROUTE_PASSES := 3
-
-# Passes of the router's second session on the top, where markers remain
-TOP_REPAIR_PASSES := 3
 
 # Threads of the top's detailed route
 TOP_ROUTE_THREADS ?= 14
@@ -378,7 +376,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
 	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 
-$(TOP)/5_2_route.sum: flow/detail_route.tcl flow/route_repair.tcl $(TOP)/5_1_grt.odb FORCE
+$(TOP)/5_2_route.sum: flow/detail_route.tcl $(TOP)/5_1_grt.odb FORCE
 	$(checksum)
 
 # Under make signoff the top's detailed route runs beside the slice's, with
@@ -393,13 +391,6 @@ $(TOP)/5_2_route.sum: flow/detail_route.tcl flow/route_repair.tcl $(TOP)/5_1_grt
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
 	$(call run,5_2_route,env $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) END_ITER=$(TOP_ROUTE_PASSES) $(OPENROAD) flow/detail_route.tcl)
 	@cat $(TOP)/reports/5_route_summary.txt
-	@if grep -qx 'drc 0' $(TOP)/reports/5_route_summary.txt; then rm -f $(TOP)/reports/5_repair_summary.txt; else \
-	  $(MAKE) --no-print-directory $(TOP)/5_2_repair.odb && cat $(TOP)/reports/5_repair_summary.txt && cp $(TOP)/5_2_repair.odb $@; fi
-
-# A second session of the router on the routed top, run only where the route
-# left markers (flow/route_repair.tcl)
-$(TOP)/5_2_repair.odb: FORCE
-	$(call run,5_2_repair,env $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) END_ITER=$(TOP_REPAIR_PASSES) $(OPENROAD) flow/route_repair.tcl)
 
 $(TOP)/5_3_eco.sum: flow/eco.tcl flow/common.tcl constraints/jarrah_corr.func.sdc $(TOP)/5_2_route.odb \
   $(VIEWS)/corr_slice_slow.lib $(VIEWS)/corr_slice_fast.lib FORCE
