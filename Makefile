@@ -305,7 +305,7 @@ $(TOP)/4_place.sum: flow/place.tcl flow/common.tcl flow/scan_stitch.tcl flow/rel
 # trial route with the relay buffers overflowed 10,691 times; at 0.40 it
 # overflowed 2,524 times (runs/r13_top_channel.rst).
 $(TOP)/4_place.odb: $(TOP)/4_place.sum
-	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.40 SNAP_TO_ROWS=1 ALIGN_BLOCK_BUFFERS=1 RELAY_BLOCK_OUTPUTS=1 RELAY_REGISTERS='build_done_relay*' SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
+	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.40 SNAP_TO_ROWS=1 ALIGN_BLOCK_BUFFERS=1 RELAY_BLOCK_OUTPUTS=1 RELAY_REGISTERS='build_done_relay*' CROSSING_REPEATER=BUFx6f_ASAP7_75t_L SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
 	  EXTRA_LIBS=$(VIEWS_EARLY)/corr_slice_slow.lib SCAN_CHAINS="{core_clk 16 3} {cfg_clk 19 1}" SCAN_EDGE=west ROUTABILITY=0 \
 	  SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" SCAN_BLOCK_ENDS=core_clk \
 	  $(OPENROAD) flow/place.tcl)

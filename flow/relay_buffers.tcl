@@ -289,3 +289,195 @@ proc relay_place_registers {pattern} {
   utl::report "relay registers: $count placed below their blocks' outputs"
   return $count
 }
+
+proc relay_crossings {master_name} {
+  # A repeater in the south row's channels on every net that crosses the row
+  # between the central channel and the south strip. R62's sign-off read up
+  # to 835 ps of slew at the far end of such a net, a single stage of about
+  # 200 um over the slices, where no cell can stand. The repeater stands in
+  # the channel nearest to both ends, at the height that gives its two stages
+  # about equal lengths.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "crossing repeaters: no master $master_name"
+  }
+  set south {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend south [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set bottom [tcl::mathfunc::min {*}[lmap box $south {lindex $box 1}]]
+  set south [lsort -integer -index 0 [lsearch -all -inline -index 1 $south $bottom]]
+  set gaps {}
+  for {set index 1} {$index < [llength $south]} {incr index} {
+    lassign [lindex $south [expr {$index - 1}]] - - left top
+    lassign [lindex $south $index] right
+    lappend gaps [list $left $bottom $right $top]
+  }
+  if {[llength $gaps] == 0} {
+    error "crossing repeaters: no channels in the south row"
+  }
+  lassign [lindex $gaps 0] - row_bottom - row_top
+
+  # The floorplan's blockages kept the global placer out of the channels.
+  # From here an exclusive region does, so that the legalizer keeps the
+  # repeaters, and nothing else, in them.
+  set region [odb::dbRegion_create $block crossing_repeaters]
+  $region setRegionType EXCLUSIVE
+  foreach gap $gaps {
+    odb::dbBox_create $region {*}$gap
+  }
+  set group [odb::dbGroup_create $region crossing_repeaters]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $gaps} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+
+  # Free places: every second site pair of the channels' rows, clear of the
+  # slices' halo and of the taps
+  set halo [ord::microns_to_dbu 2.0]
+  set width [$master getWidth]
+  set step [expr {$width + 2 * [[lindex [$block getRows] 0] getSpacing]}]
+  set slots {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach gap $gaps {
+      lassign $gap left - right -
+      if {[$box xMin] < $left || [$box xMax] > $right} continue
+      set spacing [$row getSpacing]
+      for {set x [expr {[$box xMin] + $halo}]} {$x + $width <= [$box xMax] - $halo} {incr x $step} {
+        set x [expr {[$box xMin] + (($x - [$box xMin] + $spacing - 1) / $spacing) * $spacing}]
+        lappend slots [list $x [$box yMin] [$row getOrient] [lsearch $gaps $gap]]
+      }
+    }
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach gap $gaps {
+      lassign $gap left bottom right top
+      if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMax] <= $bottom || [$box yMin] >= $top} continue
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+      $group addInst $inst
+    }
+  }
+  set free [dict create]
+  foreach slot $slots {
+    lassign $slot x y
+    set clear 1
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        lassign $span x0 x1
+        if {$x < $x1 && $x + $width > $x0} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {$clear} {
+      dict lappend free [lindex $slot 3] $slot
+    }
+  }
+
+  # Nets from one side of the row to the other
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getBTerms]] > 0} continue
+    set loads [$net getITerms]
+    if {[llength $loads] > 9} continue
+    set driver {}
+    foreach iterm $loads {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {} || [[[$driver getInst] getMaster] isBlock]} continue
+    lassign [$driver getAvgXY] - driver_x driver_y
+    if {$driver_y > $row_bottom && $driver_y < $row_top} continue
+    set far {}
+    set far_x 0
+    set far_y 0
+    foreach iterm $loads {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] - x y
+      if {($driver_y >= $row_top && $y <= $row_bottom) || ($driver_y <= $row_bottom && $y >= $row_top)} {
+        if {[[$iterm getMTerm] getName] in {SI SE}} {
+          set far {}
+          break
+        }
+        lappend far $iterm
+        incr far_x $x
+        incr far_y $y
+      }
+    }
+    if {[llength $far] == 0} continue
+    set far_x [expr {$far_x / [llength $far]}]
+    set far_y [expr {$far_y / [llength $far]}]
+
+    # Channel nearest to both ends, and the height that evens the two stages
+    set best {}
+    foreach gap $gaps {
+      lassign $gap left - right -
+      set centre [expr {($left + $right) / 2}]
+      set jogs [expr {abs($driver_x - $centre) + abs($far_x - $centre)}]
+      if {$best eq {} || $jogs < [lindex $best 0]} {
+        set best [list $jogs [lsearch $gaps $gap] [expr {abs($driver_x - $centre)}] [expr {abs($far_x - $centre)}]]
+      }
+    }
+    lassign $best - index driver_jog far_jog
+    set sign [expr {$driver_y > $far_y ? 1 : -1}]
+    set target [expr {($driver_y + $far_y) / 2 + $sign * ($driver_jog - $far_jog) / 2}]
+    set target [expr {max($row_bottom, min($row_top, $target))}]
+    set candidates [expr {[dict exists $free $index] ? [dict get $free $index] : {}}]
+    if {[llength $candidates] == 0} {
+      error "crossing repeaters: channel $index is full"
+    }
+    set chosen 0
+    set distance {}
+    set position 0
+    foreach slot $candidates {
+      set gap_distance [expr {abs([lindex $slot 1] - $target)}]
+      if {$distance eq {} || $gap_distance < $distance} {
+        set distance $gap_distance
+        set chosen $position
+      }
+      incr position
+    }
+    lassign [lindex $candidates $chosen] x y orient
+    dict set free $index [lreplace $candidates $chosen $chosen]
+
+    # Repeater between the driver and the far loads
+    set name crossing_[incr count]
+    set repeater [odb::dbInst_create $block $master $name]
+    set far_net [odb::dbNet_create $block ${name}_out]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far_net
+    $repeater setOrient $orient
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    $group addInst $repeater
+    # A far net that only joins the repeater to registers is kept from the
+    # repairs, which would otherwise buffer it along its estimate over the
+    # slices. The near net is left to them, so that its driver is sized.
+    set registers 1
+    foreach iterm $far {
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        set registers 0
+      }
+    }
+    if {$registers} {
+      $far_net setDoNotTouch 1
+    }
+  }
+  utl::report "crossing repeaters: $count nets across the south row"
+  return $count
+}
