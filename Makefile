@@ -373,9 +373,13 @@ TOP_SETUP_MARGIN := 30
 # 60, and cfg_clk 10 ps after core_clk. Each figure below is R61's moved by
 # that remainder.
 TOP_CLOCK_LATENESS := strip -87 notch -18 gated 11 channel 41 slices -23 cfg 9
+
+# The top's global route runs without resistance-aware layer assignment: with
+# the crossing repeaters it stopped in its fourth overflow round with
+# GRT-0183 (heap underflow in the 3D maze route) on a trunk net (R65 trial).
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
 	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement SETUP_ON_ROUTES=$(TOP_SETUP_MARGIN) CLOCK_LATENESS="$(TOP_CLOCK_LATENESS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_PORTS="$(TOP_HOLD_PORTS)" HOLD_PORT_MARGIN=$(TOP_HOLD_PORT_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
-	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
+	  GRT_ARGS="-critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 
 $(TOP)/5_2_route.sum: flow/detail_route.tcl flow/route_repair.tcl $(TOP)/5_1_grt.odb FORCE
