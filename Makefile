@@ -303,7 +303,7 @@ $(TOP)/4_place.sum: flow/place.tcl flow/common.tcl flow/scan_stitch.tcl flow/rel
 # trial route with the relay buffers overflowed 10,691 times; at 0.40 it
 # overflowed 2,524 times (runs/r13_top_channel.rst).
 $(TOP)/4_place.odb: $(TOP)/4_place.sum
-	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.40 SNAP_TO_ROWS=1 ALIGN_BLOCK_BUFFERS=1 RELAY_BLOCK_OUTPUTS=1 RELAY_REGISTERS='build_done_relay*' SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
+	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.40 SNAP_TO_ROWS=1 ALIGN_BLOCK_BUFFERS=1 RELAY_BLOCK_OUTPUTS=1 RELAY_REGISTERS='build_done_relay*' CROSSING_REPEATER=BUFx6f_ASAP7_75t_L SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
 	  EXTRA_LIBS=$(VIEWS_EARLY)/corr_slice_slow.lib SCAN_CHAINS="{core_clk 16 3} {cfg_clk 19 1}" SCAN_EDGE=west ROUTABILITY=0 \
 	  SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" SCAN_BLOCK_ENDS=core_clk \
 	  $(OPENROAD) flow/place.tcl)
@@ -371,9 +371,13 @@ TOP_SETUP_MARGIN := 30
 # 60, and cfg_clk 10 ps after core_clk. Each figure below is R61's moved by
 # that remainder.
 TOP_CLOCK_LATENESS := strip -87 notch -18 gated 11 channel 41 slices -23 cfg 9
+
+# The top's global route runs without resistance-aware layer assignment: with
+# the crossing repeaters it stopped in its fourth overflow round with
+# GRT-0183 (heap underflow in the 3D maze route) on a trunk net (R65 trial).
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
 	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement SETUP_ON_ROUTES=$(TOP_SETUP_MARGIN) CLOCK_LATENESS="$(TOP_CLOCK_LATENESS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_PORTS="$(TOP_HOLD_PORTS)" HOLD_PORT_MARGIN=$(TOP_HOLD_PORT_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
-	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
+	  GRT_ARGS="-critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 
 $(TOP)/5_2_route.sum: flow/detail_route.tcl $(TOP)/5_1_grt.odb FORCE
