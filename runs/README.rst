@@ -765,3 +765,25 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      - 100 after four passes
      - 184,542 um2, 76%
      - `r30_top_ingress.rst`
+   * - R64
+     - a8906c8 (R63's global routes), R63's slice
+     - jarrah_corr
+     - detailed route ending after its fourth pass (a second router session stopped with DRT-1231 and the route was run again), ECO, extraction, GDS, sign-off without the DRC deck and of the deck alone, project checks and flat timing; floorplan check, SLVT share and scan flush pass, clock-tree script fails
+     - -49.9 (sign-off, 6 endpoints)
+     - -99 (sign-off)
+     - -12.3 (sign-off, FF)
+     - 0
+     - 100 (sign-off's check: 87)
+     - 184,542 um2, 76%
+     - `r31_top_route.rst`
+   * - R65 trial
+     - 2e20af2, R63's slice
+     - jarrah_corr
+     - floorplan with rows in the south row's channels, placement with 595 crossing repeaters, clock tree, global route without resistance-aware layer assignment (with it, GRT-0183)
+     - -14.9 (global routes)
+     - -42
+     - -24.8 (global routes)
+     - 0
+     -
+     - 184,432 um2, 76%
+     - `r31_top_route.rst`

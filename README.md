@@ -2,23 +2,21 @@
 
 Jarrah-CORR builds the correlation volume of one stereo feature row and serves the update network's lookups into its four-level pyramid, one 576-bit result a cycle at 1.1 GHz. It is closed on ASAP7 with the 256x64 SRAM in place of the withdrawn 256x128 part: a top level, `jarrah_corr`, and a hardened partition, `corr_slice`, placed eight times, with ten `fakeram_256x64` macros in each slice.
 
-![jarrah_corr routed (run R61)](doc/images/jarrah_corr_final.png)
+![jarrah_corr routed (run R64)](doc/images/jarrah_corr_final.png)
 
-The picture is the routed top of run R61 (the flow of commit 9780cef on R54's slice) on its outline of 540.756 x 450.9 um, cells only: the eight slices (blue) in two rows, the north row in R0 and the south row mirrored, the central channel between them with the dispatch, the trunks and the result collection, the west notch with the feature ingress, and the south strip with the result output registers under the result pins.
+The picture is the routed top of run R64 (the flow of commit a8906c8 on R63's slice) on its outline of 540.756 x 450.9 um, cells only: the eight slices (blue) in two rows, the north row in R0 and the south row mirrored, the central channel between them with the dispatch, the trunks and the result collection, the west notch with the feature ingress, and the south strip with the result output registers under the result pins.
 
 The design is **not signed off**. The RTL is frozen (commit 398ea3b), with the later changes listed in the specification (RTL freeze). The last of them repairs the feature ingress, whose right beats carried the next row's buffer, so that a framing error just after a row's last right beat threw the finished row away (commits 620631d and 6267cd3, and the testbench's framing-tail run). The outlines are 113.238 x 196.83 um for the slice and 540.756 x 450.9 um for the top.
 
-Run R63 (commit 6267cd3, runs/r30_top_ingress.rst) built both levels from synthesis in one empty build folder:
+The figures below come from these runs:
 
-- The slice's rebuild passes its own sign-off run, `SIGNOFF PASS corr_slice: 29 passed`, with R54's layout and figures to the last digit (runs/logs/r63_slice_signoff.txt).
-- The top's bench, coverage and mutants pass on the repaired RTL (runs/logs/r63_top_function.txt), and CI passed 9 of 9 on the same commit.
-- The top's layout of the repaired RTL reached the detailed route. Its global route has no gcell over capacity and meets setup by 37.1 ps on its own routes, and its detailed route stops in its fifth pass, after 18,191, 3,294, 2,494 and 100 markers, with the router's own exception (`vector<bool>::_M_fill_insert`). A second route from the same global route repeated every count and the exception.
-
-So no routed top of the current RTL exists yet. The last routed top is R62 (commit d26e629, the RTL before the ingress repair), and the top's layout figures below are R62's partial sign-off run (runs/logs/r62_top_signoff.txt). They describe that layout, not one of the current RTL.
+- R63 (commit 6267cd3, runs/r30_top_ingress.rst) built the slice from synthesis in an empty build folder. Its sign-off run ends `SIGNOFF PASS corr_slice: 29 passed`, with R54's layout and figures to the last digit (runs/logs/r63_slice_signoff.txt). The top's bench, coverage and mutants pass on the repaired RTL (runs/logs/r63_top_function.txt).
+- R64 (commit a8906c8, runs/r31_top_route.rst) is the first routed top of the current RTL: R63's global route, a detailed route that ends after its fourth pass with 100 markers, the ECO, the final stage, the GDS, and sign-off in two runs, one without the DRC deck (runs/logs/r64_top_signoff.txt) and one of the deck alone, which had not ended when these results were written. The project's checks and flat timing ran on it too. The first ends `SIGNOFF FAIL jarrah_corr (not signed off): 17 passed; failed: routing, ir, lvs, slack, clocks, goals; open: electrical`, where goals fails only because the bench's figures belong to the function run.
+- R65 (commit 2e20af2, the same record) is a trial of the top's flow with a repeater in the south row's channels on each net that crosses the row, to the global route. The flow at main is R65's, so a make of the top now builds R65's layout, not R64's.
 
 ## Targets
 
-Rows marked R63 are from commit 6267cd3. The top's layout rows are R62's, on the RTL before the ingress repair, except where a row names another run.
+Rows marked R63 are from commit 6267cd3 and rows marked R64 from commit a8906c8.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -31,21 +29,21 @@ Rows marked R63 are from commit 6267cd3. The top's layout rows are R62's, on the
 | Slice size | 26,000 cells planned, 52,000 locked | 34,010 at synthesis | over plan, corrected in the specification |
 | Top size | 14,000 cells planned, 28,000 locked | 21,584 at synthesis (R63) | over plan, corrected in the specification |
 | Slice utilization | 53% at the start | 53.0% | met |
-| Top channels | at most 12 um between slices | 11.90 um between the slices of a row; the rows face a 44.82 um central channel that holds the top's logic (R47) | met |
+| Top channels | at most 12 um between slices | 11.90 um between the slices of a row; the rows face a 44.82 um central channel that holds the top's logic (R64) | met |
 | Slice sign-off | SIGNOFF PASS | `SIGNOFF PASS corr_slice: 29 passed` (R63): setup +8.3 ps and hold +4.2 ps extracted, DRC, LVS, routing, IR drop, clocks and port skew met | met |
 | Slice detailed route | no violations | 0 markers after eight passes, 2 h 0 min at 8 threads (R63) | met |
-| Top setup and hold | met | R62, routed and extracted: setup -37.0 ps at SS on 1 endpoint (scan_in[12] into u_slice_6), hold -56.6 ps at SS and -54.5 ps at FF in func at the request inputs, -82.3 ps at SS in shift from cfg_rst_n; output setup and hold met. R63's flow changes for each of these (runs/r30_top_ingress.rst) have not reached a routed top | open |
-| Top global route | no overflow (DR-10) | 0 gcells over capacity, 1.093 million um of wire (R63); 0 in R60 and R61 | met |
-| Top detailed route, routing check, LVS | no violations | R62: 0 markers after eight passes, and sign-off's routing check and LVS pass; R63's route stops in its fifth pass with the router's exception | met on R62; open for the current RTL |
-| Top DRC deck | no class of error beyond a stock block's | not run on a central-channel GDS; R36's old floorplan had 320 markers in 16 rules that stock blocks do not break | not measured on the delivered layout |
-| Top IR drop | at most 2.0% (the top's share of 3%) | not measured on a central-channel layout, whose grid also has two-cut stacks from the rails to M7 since R61; R46 read 1.70% on VDD and 1.73% on VSS on R36's old floorplan | not measured on the delivered layout |
-| Top electrical | slew, capacitance and fanout limits | R62: 232 pins over the slew limit at SS, the result path's 200 um crossings of the south row; capacitance met | open |
-| SLVT share | at most 35% of cells | 4.9% slice (R63), 13.0% top routed (R36) | met |
-| Keep-out, pin sides, layers | specification's floorplan | the floorplan check passes on the routed slice (R63, 12 of 12) and on the routed tops of R59, R60 and R61 (14 of 14) | met |
-| Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R63); top with all eight routed slices, 20 chains and 59,960 scan flops, flushed on R36's old-floorplan top | met on the slice; not run on a central-channel top |
+| Top setup and hold | met | R64, routed and extracted: setup -49.9 ps at SS on 6 endpoints (the trunk into u_slice_6's left_wr_data), lookup_req_ready -1.4 ps against its output budget; hold -10.1 ps at SS on 2 endpoints and -12.3 ps at FF on 22, the worst on paths from one clock to the other, the request inputs at -7.4 ps at FF; port skew met | open |
+| Top global route | no overflow (DR-10) | 0 gcells over capacity, 1.093 million um of wire (R63, routed as R64); 0 in R65 | met |
+| Top detailed route, routing check, LVS | no violations | R64: 100 markers after four passes, 87 in sign-off's routing check, 10 shorts in LVS. R62, on the RTL before the ingress repair, routed clean | open |
+| Top DRC deck | no class of error beyond a stock block's | R64's deck run was started beside the rest of sign-off and had not ended after 65 minutes when the session's results were written; R36's old floorplan had 320 markers in 16 rules that stock blocks do not break | not measured on the delivered layout |
+| Top IR drop | at most 2.0% (the top's share of 3%) | R64: 2.39% on VDD in the central channel, VSS met | open |
+| Top electrical | slew, capacitance and fanout limits | R64: 215 pins over the slew limit at SS, the result path's 200 um crossings of the south row; capacitance met | open; R65's repeaters took the flow's slew misses at placement from 354 to 50 |
+| SLVT share | at most 35% of cells | 4.9% slice (R63), 9.3% top (R64) | met |
+| Keep-out, pin sides, layers | specification's floorplan | the floorplan check passes on the routed slice (R63, 12 of 12) and on the routed top (R64, 14 of 14) | met |
+| Scan chains | every chain shifts | slice 2 x 3,289 flushed on the routed slice (R63); top with all eight routed slices, 20 chains and 59,957 scan flops, flushed on R64 | met |
 | Four-state reset | no unknown control output | none unknown (R63) | met |
-| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 41 ps of skew at SS and 35 ps at FF, insertion 332 ps, clock slew 100.5 ps on 8 pins (R63); top core_clk insertion 667 to 775 ps at SS with 108 ps of skew, clock slew 202.1 ps at SS, port registers up to 52.8 ps from the mean against 45.5 (R62) | open, in signoff/pending |
-| Flat timing | met over the top and all eight slices | not run on a central-channel top; R36's old floorplan failed | not measured on the delivered layout |
+| Clock skew, insertion, slew | 50 ps, 300 ps slice and 550 ps top, 60 ps | slice 41 ps of skew at SS and 35 ps at FF, insertion 332 ps, clock slew 100.5 ps on 8 pins (R63); top core_clk insertion 691 to 774 ps at SS with 84 ps of skew, clock slew up to 178.6 ps at SS on 387 pins by the project's script and 63.8 ps at TT on 1 pin by sign-off's check (R64) | open, in signoff/pending |
+| Flat timing | met over the top and all eight slices | R64, extracted over the top and all eight slices: setup -114.3 ps at SS on 119 endpoints (the trunk into u_slice_6's left-pixel input registers), met at TT and FF; hold -10.1 ps at SS, -4.7 ps at TT and -12.3 ps at FF on 57 endpoints, in both modes (runs/logs/r64_flat_timing.txt) | open |
 
 ## Repository
 
@@ -115,15 +113,15 @@ Each level's views are then read back in a fresh session: the LEF and the models
 
 ## Integration
 
-The integration notes (doc/integration.rst) give what the chip around Jarrah-CORR must provide: the port budgets, the rules that the feature, lookup and register sources must keep, the clock and reset pins and how a source or consumer is balanced against the block's insertion delay, the scan chains, the outline, pin positions, layers and keep-out, the 50 um bump grid on which the top's IR drop is analysed, the power in the sustained workload, and the views that `make handoff` writes. The outside view there holds for the central-channel floorplan. Its timing and clock figures are R36's, from the old floorplan, and the notes do not yet bound how far apart the `core_clk` and `cfg_clk` pins may be clocked, since no routed top of the current RTL has been timed.
+The integration notes (doc/integration.rst) give what the chip around Jarrah-CORR must provide: the port budgets, the rules that the feature, lookup and register sources must keep, the clock and reset pins and how a source or consumer is balanced against the block's insertion delay, how far apart the `core_clk` and `cfg_clk` pins may be clocked, the scan chains, the outline, pin positions, layers and keep-out, the 50 um bump grid on which the top's IR drop is analysed, the power in the sustained workload, and the views that `make handoff` writes. The outside view there holds for the central-channel floorplan. The bound on the two clock pins is R64's. The other timing and clock figures there are R36's, from the old floorplan.
 
 ## Open items
 
-- A routed and signed-off top of the current RTL. R63's detailed route stops in its fifth pass with the router's exception `vector<bool>::_M_fill_insert`, in both of its runs from the same global route (runs/r30_top_ingress.rst). Ending the route after its fourth pass, or a changed global route, is the next thing to try.
-- R63's flow changes for R62's misses have reached only the global route: 80 ps more hold margin at the request inputs' registers (TOP_HOLD_PORTS), the reset pins held inactive in shift mode, one cycle from `scan_in` to the slices' `scan_in` pins in the flow, and clock pads from R62's lateness. Their effect on a routed top is not measured.
-- The result path's 200 um crossings of the south row miss the slew limit (R62: 232 pins), since no repeater can stand over a slice.
-- The clock trees miss the project's limits (signoff/pending): slice insertion 332 ps against 300 and clock slew 100.5 ps on 8 pins against 60; the top's insertion, skew and clock slew (R62). The clock-tree script now keeps the result output registers in the balanced set, as the specification does, and has not run on a routed top since.
-- The DRC deck, the IR drop, flat timing, gate simulation and the scan flush have not judged a central-channel top.
-- One unbroken `make signoff` from a clean checkout has not been made. R63 built both levels in one build folder with two make calls and ran the sign-off runs by hand, as runs/r30_top_ingress.rst says.
+- A signed-off top. R64's sign-off misses are listed in signoff/pending with their figures: the route's 100 markers (routing check and LVS), setup on six trunk paths into u_slice_6 and on lookup_req_ready, hold on paths between the two clocks, slew on the result path's crossings, the VDD drop in the central channel, and one clock pin's slew.
+- The top's detailed route does not finish. Its fifth pass stops with the router's exception `vector<bool>::_M_fill_insert` (R63, twice), so the route ends after the fourth with 100 markers, and a second router session on the routed top stopped with DRT-1231 (R64). Both are faults of the router on this layout. The markers lie mostly in one spot of the central channel.
+- The result path's crossings of the south row miss the slew limit (R64: 215 pins). R65's repeaters in the south row's channels are at main and have reached only the global route, where setup fell to -14.9 ps on the estimate (R64's global route: +37.1 ps). Its detailed route and sign-off are the next run.
+- The clock trees miss the project's limits (signoff/pending): slice insertion 332 ps against 300 and clock slew 100.5 ps on 8 pins against 60; the top's insertion (691 to 774 ps at SS against 550), skew (84 ps against 50) and clock slew (up to 178.6 ps).
+- The top's DRC deck has not judged a central-channel GDS to the end (R64's run was still going when its results were written), and the top's gate simulation has not run on a central-channel top.
+- One unbroken `make signoff` from a clean checkout has not been made. R63 and R64 built both levels in one build folder with several make calls and ran the sign-off runs by hand, as their records say.
 - No hold repair runs on the routed top. A hold ECO that inserts delay cells on the routed database and re-routes their nets was tried on R60's routed top and is not kept: its router took every net's guides as work and counted 387,414 markers a tenth into its first pass, so it was stopped.
 - Six mutants survive the top's bench and six the slice's. None can be reached from the ports within the bench's limits (runs/r16_top_mutants.rst and the records of R38 and R44).
