@@ -263,19 +263,31 @@ TOP_HOLD_PORT_MARGIN := 80
 # after placement, -330 ps on the global routes).
 TOP_HOLD_SETUP_MARGIN := 100
 
-# The top's detailed route stops after its pass number TOP_ROUTE_PASSES,
-# counted from 0, so that a layout reaches fill, GDS and sign-off even where
-# markers remain. The first pass took 24 minutes in R63 (18,191 markers) and
-# the fourth left 100. R63's fifth pass, the router's clean-up pass over the
-# markers' guides, stopped with the router's exception
-# vector<bool>::_M_fill_insert in two runs from one global route, so the route
-# ends after the fourth. A second router session on the routed top stopped
-# with DRT-1231 (a scan flop's SE pin without an access point), so the
-# markers that the fourth pass leaves go to the routing check.
+# The top's detailed route runs in two router sessions. The first stops
+# after its pass number TOP_ROUTE_PASSES, counted from 0: on R63's global
+# route its fifth pass, the router's clean-up pass over the markers' guides,
+# stopped with the router's exception vector<bool>::_M_fill_insert in two
+# runs, after 18,191, 3,294, 2,494 and 100 markers in the first four. The
+# second session (flow/route_repair.tcl) follows the ECO stage's cell swaps
+# and the routed sizing (flow/route_size.tcl), reads the routed nets, and runs
+# its passes from the first until no marker is left.
 TOP_ROUTE_PASSES := 3
 
-# Threads of the top's detailed route
+# Setup margin (ps) of the routed sizing (flow/route_size.tcl), on the flow's
+# extraction, which gave R64's worst setup slack to the picosecond of
+# sign-off's (-49.9 ps)
+TOP_ECO_SETUP_MARGIN := 10
+
+# Pins whose nets the second router session draws anew from their guides
+# (patterns, the instance name a glob). There the other nets' wires left no
+# access point when the session computed them (DRT-1231): the scan enables of
+# the result collection's transfer registers, transfer_result[523] when the
+# session started and transfer_result[267] at 80% of its first pass.
+TOP_ACCESS_PINS := u_result_collect.transfer_result*_reg/SE
+
+# Threads of the top's detailed route, and of its second router session
 TOP_ROUTE_THREADS ?= 14
+TOP_REROUTE_THREADS ?= 10
 
 .PHONY: floorplan-top pdn-top place-top
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -303,18 +315,20 @@ $(TOP)/4_place.sum: flow/place.tcl flow/common.tcl flow/scan_stitch.tcl flow/rel
 # trial route with the relay buffers overflowed 10,691 times; at 0.40 it
 # overflowed 2,524 times (runs/r13_top_channel.rst).
 $(TOP)/4_place.odb: $(TOP)/4_place.sum
-	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.40 SNAP_TO_ROWS=1 ALIGN_BLOCK_BUFFERS=1 RELAY_BLOCK_OUTPUTS=1 RELAY_REGISTERS='build_done_relay*' CROSSING_REPEATER=BUFx6f_ASAP7_75t_L SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
+	$(call run,4_place,env OUT=$(TOP) SDC=constraints/jarrah_corr.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.40 SNAP_TO_ROWS=1 ALIGN_BLOCK_BUFFERS=1 RELAY_BLOCK_OUTPUTS=1 RELAY_REGISTERS='build_done_relay*' SIGNAL_WIRE_RC="$(TOP_WIRE_RC)" MAX_SLEW=$(TOP_MAX_SLEW) \
 	  EXTRA_LIBS=$(VIEWS_EARLY)/corr_slice_slow.lib SCAN_CHAINS="{core_clk 16 3} {cfg_clk 19 1}" SCAN_EDGE=west ROUTABILITY=0 \
 	  SCAN_LAST="lookup_res_* u_result_collect.res_valid_q*" SCAN_BLOCK_ENDS=core_clk \
 	  $(OPENROAD) flow/place.tcl)
 	@cat $(TOP)/reports/place_summary.txt
 
 # Top clock tree, routing, fill and GDS
-.PHONY: cts-top groute-top route-top eco-top final-top gds-top
+.PHONY: cts-top groute-top route-top eco-top size-top reroute-top final-top gds-top
 cts-top: $(TOP)/5_cts.odb
 groute-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
 eco-top: $(TOP)/5_3_eco.odb
+size-top: $(TOP)/5_4_size.odb
+reroute-top: $(TOP)/5_5_reroute.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -371,13 +385,9 @@ TOP_SETUP_MARGIN := 30
 # 60, and cfg_clk 10 ps after core_clk. Each figure below is R61's moved by
 # that remainder.
 TOP_CLOCK_LATENESS := strip -87 notch -18 gated 11 channel 41 slices -23 cfg 9
-
-# The top's global route runs without resistance-aware layer assignment: with
-# the crossing repeaters it stopped in its fourth overflow round with
-# GRT-0183 (heap underflow in the 3D maze route) on a trunk net (R65 trial).
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
 	$(call run,5_1_grt,env $(TOP_ENV) GRT_TOP_LAYER=M8 GRT_ADJUST="$(TOP_GRT_ADJUST)" REPAIR_ESTIMATE=global_routing TIMING_ESTIMATE=placement SETUP_ON_ROUTES=$(TOP_SETUP_MARGIN) CLOCK_LATENESS="$(TOP_CLOCK_LATENESS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_PORTS="$(TOP_HOLD_PORTS)" HOLD_PORT_MARGIN=$(TOP_HOLD_PORT_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) CLOCK_NDR=0 KEEP_BUFFERS=1 \
-	  GRT_ARGS="-critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
+	  GRT_ARGS="-resistance_aware -critical_nets_percentage 10" $(OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 
 $(TOP)/5_2_route.sum: flow/detail_route.tcl $(TOP)/5_1_grt.odb FORCE
@@ -405,13 +415,30 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sum
 	  EXTRA_LIBS_FF=$(VIEWS)/corr_slice_fast.lib $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/eco_after.txt
 
-$(TOP)/6_final.sum: flow/final.tcl flow/common.tcl constraints/jarrah_corr.func.sdc $(TOP)/5_3_eco.odb \
+$(TOP)/5_4_size.sum: flow/route_size.tcl flow/common.tcl constraints/jarrah_corr.func.sdc $(TOP)/5_3_eco.odb \
+  $(VIEWS)/corr_slice_slow.lib $(VIEWS)/corr_slice_fast.lib FORCE
+	$(checksum)
+
+$(TOP)/5_4_size.odb: $(TOP)/5_4_size.sum
+	$(call run,5_4_size,env $(TOP_ENV) EXTRA_LIBS_SS=$(VIEWS)/corr_slice_slow.lib \
+	  EXTRA_LIBS_FF=$(VIEWS)/corr_slice_fast.lib SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(OPENROAD) flow/route_size.tcl)
+	@cat $(TOP)/reports/size_after.txt | head -4
+
+$(TOP)/5_5_reroute.sum: flow/route_repair.tcl $(TOP)/5_4_size.odb FORCE
+	$(checksum)
+
+$(TOP)/5_5_reroute.odb: $(TOP)/5_5_reroute.sum
+	$(call run,5_5_reroute,env $(TOP_ENV) THREADS=$(TOP_REROUTE_THREADS) ACCESS_PINS='$(TOP_ACCESS_PINS)' \
+	  $(OPENROAD) flow/route_repair.tcl)
+	@cat $(TOP)/reports/5_reroute_summary.txt
+
+$(TOP)/6_final.sum: flow/final.tcl flow/common.tcl constraints/jarrah_corr.func.sdc $(TOP)/5_5_reroute.odb \
   $(VIEWS)/corr_slice_slow.lib $(VIEWS)/corr_slice_fast.lib FORCE
 	$(checksum)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.sum
 	$(call run,6_final,env $(TOP_ENV) EXTRA_LIBS_SS=$(VIEWS)/corr_slice_slow.lib \
-	  EXTRA_LIBS_FF=$(VIEWS)/corr_slice_fast.lib $(OPENROAD) flow/final.tcl)
+	  EXTRA_LIBS_FF=$(VIEWS)/corr_slice_fast.lib SOURCE=5_5_reroute.odb $(OPENROAD) flow/final.tcl)
 	@cat $(TOP)/reports/final_summary.txt
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb

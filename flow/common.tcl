@@ -125,27 +125,9 @@ proc align_block_buffers {} {
 
 proc snap_to_rows {} {
   set block [ord::get_db_block]
-  set blocked {}
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
   set spans {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set free 1
-    foreach area $blocked {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-        set free 0
-      }
-    }
-    if {!$free} continue
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
     set row_height [expr {[$box yMax] - [$box yMin]}]
   }
@@ -153,7 +135,7 @@ proc snap_to_rows {} {
   set reach [ord::microns_to_dbu 20.0]
   set moved 0
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
 
     # Cells within reach of a row stay for the legalizer

@@ -1,11 +1,12 @@
 # Fill, extraction and final reports
-# Environment: OUT, SDC, and at the top EXTRA_LIBS_SS and EXTRA_LIBS_FF (the slice's views)
+# Environment: OUT, SDC, SOURCE (the stage's input database in OUT, default
+# 5_3_eco.odb), and at the top EXTRA_LIBS_SS and EXTRA_LIBS_FF (the slice's views)
 set out $::env(OUT)
 source build/kit/kit.tcl
 source flow/common.tcl
 set_thread_count 8
 
-read_db $out/5_3_eco.odb
+read_db $out/[expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "5_3_eco.odb"}]
 
 # Fill
 # Decaps first where they fit, plain fillers in the gaps left

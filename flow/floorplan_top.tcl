@@ -73,12 +73,6 @@ set south_top [ord::microns_to_dbu [expr {$south_y + $slice_height}]]
 set north_bottom [ord::microns_to_dbu $north_y]
 set notch_right [ord::microns_to_dbu $south_x]
 set column_left [ord::microns_to_dbu [expr {3 * $pitch + $slice_width}]]
-set crossing_gaps {}
-for {set column 0} {$column < 3} {incr column} {
-  set gap_left [ord::microns_to_dbu [expr {$south_x + $column * $pitch + $slice_width}]]
-  set gap_right [ord::microns_to_dbu [expr {$south_x + ($column + 1) * $pitch}]]
-  lappend crossing_gaps [list $gap_left $gap_right]
-}
 foreach row [$block getRows] {
   set box [$row getBBox]
   lassign [$row getOrigin] x y
@@ -103,25 +97,6 @@ foreach row [$block getRows] {
   if {$sites > 0} {
     odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $sites $spacing
   }
-  if {$right == $notch_right} {
-    foreach gap $crossing_gaps {
-      lassign $gap gap_left gap_right
-      set first [expr {$x + (($gap_left - $x + $spacing - 1) / $spacing) * $spacing}]
-      set sites [expr {($gap_right - $first) / $spacing}]
-      odb::dbRow_create $block ${name}_gap[lsearch $crossing_gaps $gap] $site $first $y $orient HORIZONTAL $sites $spacing
-    }
-  }
-}
-
-# Crossing repeaters
-# The south row's channels keep their rows for the repeaters of the nets that
-# cross the row between the central channel and the south strip
-# (flow/relay_buffers.tcl), which are fixed in place. A placement blockage
-# keeps every other cell out.
-foreach gap $crossing_gaps {
-  lassign $gap gap_left gap_right
-  create_blockage -region [list [ord::dbu_to_microns $gap_left] $south_y \
-    [ord::dbu_to_microns $gap_right] [expr {$south_y + $slice_height}]]
 }
 
 # Pins

@@ -57,8 +57,9 @@ if {[info exists ::env(CLOCK_NDR)] && !$::env(CLOCK_NDR)} {
 # Ten rounds of overflow repair, not the default fifty. In R6 the longer run
 # detoured clock leaf nets by up to 250 um (700 ps of clock slew). The repair
 # rounds below may leave some overflow, which their reports show.
-# GRT_ARGS adds options of the router. The top asks for a tenth of the nets
-# to be critical (R20).
+# GRT_ARGS adds options of the router. The top asks for resistance-aware
+# layer assignment with a tenth of the nets critical, since without them long
+# nets went onto M2 (R20). Its worst slack did not improve with them (R21).
 file mkdir $out/reports
 set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : {}}]
 global_route -congestion_iterations 10 -allow_congestion -verbose {*}$grt_args \

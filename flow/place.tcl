@@ -86,9 +86,6 @@ if {[info exists ::env(RELAY_BLOCK_OUTPUTS)]} {
   if {[info exists ::env(RELAY_REGISTERS)]} {
     relay_place_registers $::env(RELAY_REGISTERS)
   }
-  if {[info exists ::env(CROSSING_REPEATER)]} {
-    relay_crossings $::env(CROSSING_REPEATER)
-  }
 }
 
 # Port buffers and electrical repair
