@@ -287,7 +287,7 @@ TOP_ACCESS_PINS := u_result_collect.transfer_result*_reg/SE
 
 # Threads of the top's detailed route, and of its second router session
 TOP_ROUTE_THREADS ?= 14
-TOP_REROUTE_THREADS ?= 10
+TOP_REROUTE_THREADS ?= 14
 
 .PHONY: floorplan-top pdn-top place-top
 floorplan-top: $(TOP)/2_floorplan.odb

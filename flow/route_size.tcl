@@ -143,8 +143,9 @@ set nets [dict create]
 foreach inst $resized {
   set twin [$copy_block findInst [$inst getName]]
   $twin swapMaster [$copy findMaster [[$inst getMaster] getName]]
-  $twin setLocation {*}[$inst getLocation]
+  # The orientation first: setOrient moves the origin of a cell that it flips
   $twin setOrient [$inst getOrient]
+  $twin setLocation {*}[$inst getLocation]
   foreach iterm [$twin getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -159,4 +160,10 @@ dict for {name net} $nets {
   }
 }
 utl::report "sizing: the wires of [dict size $nets] nets taken off for the second router session"
+foreach inst $resized {
+  set twin [$copy_block findInst [$inst getName]]
+  if {[$twin getLocation] ne [$inst getLocation] || [$twin getOrient] ne [$inst getOrient]} {
+    error "sizing: [$inst getName] stands at [$twin getLocation] [$twin getOrient] in the copy, not at [$inst getLocation] [$inst getOrient]"
+  }
+}
 odb::write_db $copy $out/5_4_size.odb
