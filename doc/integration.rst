@@ -3,7 +3,7 @@ Jarrah-CORR integration notes
 
 Jarrah-CORR is a hardened block of 540.756 x 450.9 um that builds the correlation volume of one stereo feature row and answers the update network's lookups into it, one 576-bit result a cycle at 1.1 GHz. A chip carries two, one for each camera pair. Inside, eight copies of the partition `corr_slice` stand in two rows of four, and both rows face a central channel that holds the top's dispatch, collection and broadcast logic. What the ports and registers do is specified in the Jarrah-CORR interface, and these notes add what the chip around the block has to provide.
 
-The block is not signed off. Its last routed layout is R64, the central-channel floorplan of the current RTL, routed to GDS and taken through sign-off. R64 misses setup by 49.9 ps at SS on six paths inside the block and hold by 12.3 ps at FF on paths between the two clocks, and it leaves 100 routing markers and 215 pins over the slew limit, so its figures will change before a release. Figures marked R36 or R46 come from the earlier floorplan. The outline, pin sides, layers, keep-out and power grid do not depend on the placement inside the block, and the chip can be planned with them now.
+The block is not signed off. Its last routed layout is R66, the central-channel floorplan of the current RTL, routed to GDS with no routing marker and taken through sign-off. R66 misses setup by 20.5 ps at SS on three paths inside the block and hold by 12.3 ps at FF on paths between the two clocks, and it leaves 213 pins over the slew limit, so its figures will change before a release. Figures marked R36 or R46 come from the earlier floorplan. The outline, pin sides, layers, keep-out and power grid do not depend on the placement inside the block, and the chip can be planned with them now.
 
 Ports
 -----
@@ -94,7 +94,7 @@ The handshakes, in one line each:
 - A result is valid for one cycle, in request order, 14 cycles after its request's handshake when nothing waits, and the port has no ready (Jarrah-CORR interface, Lookups).
 - Registers take 32-bit AXI4-Lite accesses, with AW and W accepted in either order (Jarrah-CORR interface, Registers).
 
-The block does not meet its side of every budget yet. On R64 `lookup_req_ready` misses its output budget by 1.4 ps at SS. Every other port meets its budget at every corner, and the port registers meet sign-off's skew limit.
+On R66 every port meets its budget at every corner, and the port registers meet sign-off's skew limit.
 
 Rules for the chip
 ------------------
@@ -141,15 +141,15 @@ Both clock pins are on the west edge at the mouth of the central channel, betwee
      - R47
    * - Central channel
      - extracted, the flow's final stage
-     - 642.9 to 721.1 ps, mean 679.8 ps
-     - 357.7 to 437.1 ps, mean 402.5 ps
-     - R64
+     - 642.9 to 721.1 ps, mean 679.7 ps
+     - 357.7 to 436.9 ps, mean 402.5 ps
+     - R66
 
-The figures are taken over the registers whose mean arrival the port budgets count from. No figure has been measured at TT. On R64 the clock-tree script puts the mean of the `cfg_clk` registers 1 ps before that of `core_clk` at SS and 14 ps before it at FF. The top's clock tree is still open against the project's limits (550 ps of insertion, 50 ps of skew), while R64's port registers lie within the 45.5 ps of the mean that sign-off allows.
+The figures are taken over the registers whose mean arrival the port budgets count from. No figure has been measured at TT. On R66 the clock-tree script puts the mean of the `cfg_clk` registers 1 ps before that of `core_clk` at SS and 14 ps before it at FF. The top's clock tree is still open against the project's limits (550 ps of insertion, 50 ps of skew), while R66's port registers lie within the 45.5 ps of the mean that sign-off allows.
 
-The paths between the two clocks set how far apart the chip may bring the two clock pins. If `cfg_clk` reaches its pin later than `core_clk` reaches its own, the paths from `core_clk` to `cfg_clk` lose that much hold and the paths from `cfg_clk` to `core_clk` lose that much setup. An early `cfg_clk` costs the other two checks. So `cfg_clk` may lag by at most the smaller of the first pair's hold slack and the second pair's setup slack, and may lead by at most the smaller of the other two. The table gives R64's worst slacks from flat timing over the top and all eight slices, extracted, with the pins in phase.
+The paths between the two clocks set how far apart the chip may bring the two clock pins. If `cfg_clk` reaches its pin later than `core_clk` reaches its own, the paths from `core_clk` to `cfg_clk` lose that much hold and the paths from `cfg_clk` to `core_clk` lose that much setup. An early `cfg_clk` costs the other two checks. So `cfg_clk` may lag by at most the smaller of the first pair's hold slack and the second pair's setup slack, and may lead by at most the smaller of the other two. The table gives R66's worst slacks from flat timing over the top and all eight slices, extracted, with the pins in phase.
 
-.. list-table:: Worst slack between the clocks and the offset allowed, R64, functional mode
+.. list-table:: Worst slack between the clocks and the offset allowed, R66, functional mode
    :header-rows: 1
 
    * - Corner
@@ -163,9 +163,9 @@ The paths between the two clocks set how far apart the chip may bring the two cl
      - 357.1 ps
      - -10.1 ps
      - 406.8 ps
-     - 37.9 ps
+     - 38.0 ps
      - -10.1 ps
-     - 37.9 ps
+     - 38.0 ps
    * - TT
      - 498.2 ps
      - -4.7 ps
@@ -181,9 +181,9 @@ The paths between the two clocks set how far apart the chip may bring the two cl
      - -6.9 ps
      - -12.3 ps
 
-A negative figure means that R64 misses hold even with the pins in phase. At SS the pins must therefore be clocked with `cfg_clk` between 10.1 and 37.9 ps ahead of `core_clk`, and at TT between 4.7 and 5.9 ps ahead. At FF no offset meets both hold checks, since they miss by 6.9 and 12.3 ps in opposite directions. Until the block's own hold paths between the clocks are repaired, the chip's tree must hold the two pins within a few ps of each other, and R64 is not fit for a chip at FF. The worst paths are `error_event[3]_reg` into `u_axil_regs.error_q[3]_reg` (SS and TT) and `corr_shift[3]_reg` into the trunks' `cfg_shift` registers (FF).
+A negative figure means that R66 misses hold even with the pins in phase. At SS the pins must therefore be clocked with `cfg_clk` between 10.1 and 38.0 ps ahead of `core_clk`, and at TT between 4.7 and 5.9 ps ahead. At FF no offset meets both hold checks, since they miss by 6.9 and 12.3 ps in opposite directions. Until the block's own hold paths between the clocks are repaired, the chip's tree must hold the two pins within a few ps of each other, and R66 is not fit for a chip at FF. The worst paths are `error_event[3]_reg` into `u_axil_regs.error_q[3]_reg` (SS and TT) and `corr_shift[3]_reg` into the trunks' `cfg_shift` registers (FF).
 
-The timing models carry the block's insertion delay (see Hand-off views), so a source or consumer on `core_clk` is balanced against them as for any hardened block. Its registers must be clocked at the arrival at the block's `core_clk` pin plus the block's mean. The 455 ps of the result port then cover the wire from the pins, the consumer's setup time and whatever skew the chip's tree leaves against the mean. The outputs change no earlier than the mean arrival (the minimum output delay is 0), so the consumer's hold time, and any lateness of its clock against the mean, must be met by its input wire. For example, with R64's mean and the chip's tree bringing `core_clk` to the block's pin at 300 ps at SS, the consumer's result registers are clocked at about 300 + 680 = 980 ps at SS. The feature and request ports follow the same rule with their budgets, and the AXI4-Lite master is balanced in the same way against the mean of the `cfg_clk` registers.
+The timing models carry the block's insertion delay (see Hand-off views), so a source or consumer on `core_clk` is balanced against them as for any hardened block. Its registers must be clocked at the arrival at the block's `core_clk` pin plus the block's mean. The 455 ps of the result port then cover the wire from the pins, the consumer's setup time and whatever skew the chip's tree leaves against the mean. The outputs change no earlier than the mean arrival (the minimum output delay is 0), so the consumer's hold time, and any lateness of its clock against the mean, must be met by its input wire. For example, with R66's mean and the chip's tree bringing `core_clk` to the block's pin at 300 ps at SS, the consumer's result registers are clocked at about 300 + 680 = 980 ps at SS. The feature and request ports follow the same rule with their budgets, and the AXI4-Lite master is balanced in the same way against the mean of the `cfg_clk` registers.
 
 Resets
 ------

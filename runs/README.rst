@@ -787,3 +787,14 @@ One row per run that decided something. WNS and TNS are setup slack at the slow 
      -
      - 184,432 um2, 76%
      - `r31_top_route.rst`
+   * - R66
+     - 5c3e37e (R64's route after the ECO stage), R63's slice
+     - jarrah_corr
+     - routed sizing (11 cells sized up), second router session to no marker (1,540, 219, 107, 62, 7, 2, 2 and 0 markers), final stage, GDS, one sign-off run with every check and --record, project checks and flat timing; routing, LVS, DRC deck (506 of 2,530 windows), gate simulation, floorplan check, SLVT share and scan flush pass, clock-tree script fails
+     - -20.5 (sign-off, 3 endpoints)
+     - -41 (sign-off)
+     - -12.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off's check: 6 of 6)
+     - 184,543 um2, 76%
+     - `r32_top_reroute.rst`

@@ -15,16 +15,16 @@ corr_slice,wire_length_um,335953
 jarrah_corr,bench_lookup_idle_cycles,0
 jarrah_corr,bench_lookup_latency_max,14
 jarrah_corr,bench_row_build_cycles,15104
-jarrah_corr,cell_area_um2,7072.03
+jarrah_corr,cell_area_um2,6046.12
 jarrah_corr,core_area_um2,243535
 jarrah_corr,die_area_um2,243827
-jarrah_corr,excepted_endpoints,4
-jarrah_corr,exceptions,8
-jarrah_corr,hold_slack_ns,-0.136773
+jarrah_corr,excepted_endpoints,20
+jarrah_corr,exceptions,10
+jarrah_corr,hold_slack_ns,-0.012317
 jarrah_corr,max_delays_ns,2.727
 jarrah_corr,period_ns,0.909
-jarrah_corr,power_mw,367.54
-jarrah_corr,setup_slack_ns,-0.662811
-jarrah_corr,synth_cells,21445
-jarrah_corr,timed_endpoints,35574
-jarrah_corr,wire_length_um,1.69883e+06
+jarrah_corr,power_mw,380.645
+jarrah_corr,setup_slack_ns,-0.020548
+jarrah_corr,synth_cells,21584
+jarrah_corr,timed_endpoints,35543
+jarrah_corr,wire_length_um,1.05739e+06
